@@ -18,7 +18,8 @@ RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["f
 FLOW_CONFIG := flow/config.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 
-.PHONY: all synth floorplan place cts route final gds eco signoff early bench check check-faults xcheck scan-shift scan-shift-fault ci ci-bench clean FORCE
+.PHONY: all synth floorplan place cts route final gds eco signoff early bench check check-faults xcheck scan-shift scan-shift-fault ci ci-bench clean FORCE \
+  check-placed check-final check-slices-routed scan-shift-final
 .DELETE_ON_ERROR:
 
 all: gds
@@ -114,22 +115,15 @@ route: $(BUILD)/5_route.odb
 
 # FINISHING
 $(STAMPS)/final.hash: $(BUILD)/5_route.odb $(FLOW_CONFIG) $(SDC) flow/final.tcl
-$(STAMPS)/gds.hash: $(BUILD)/6_final.odb $(FLOW_CONFIG) flow/gds.py
 
 $(BUILD)/6_final.odb: $(STAMPS)/final.hash | $(LIBS)
 	$(call run_stage,6_final,$(OPENROAD) flow/final.tcl)
 
-# KLayout streams the GDS from its Python module
-PYTHON_EXE ?= python3
-
-$(BUILD)/6_final.gds: $(STAMPS)/gds.hash
-	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py)
-
 final: $(BUILD)/6_final.odb
 
-gds: $(BUILD)/6_final.gds
-
 # ECO
+# The ECO stage repairs what still fails on the extracted routed database.
+# Its database is the one that is signed off and streamed.
 $(STAMPS)/eco.hash: $(BUILD)/6_final.odb $(FLOW_CONFIG) $(SDC) flow/eco.tcl
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash | $(LIBS)
@@ -137,10 +131,44 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash | $(LIBS)
 
 eco: $(BUILD)/6_eco.odb
 
+# GDS
+# KLayout streams the GDS from its Python module
+PYTHON_EXE ?= python3
+$(STAMPS)/gds.hash: $(BUILD)/6_eco.odb $(FLOW_CONFIG) flow/gds.py
+
+$(BUILD)/6_eco.gds: $(STAMPS)/gds.hash
+	$(call run_stage,6_gds,$(PYTHON_EXE) flow/gds.py)
+
+gds: $(BUILD)/6_eco.gds
+
 # SIGN-OFF
-signoff: $(BUILD)/1_synth.v $(BUILD)/6_final.odb $(BUILD)/6_final.gds check
-	signoff run $(CONFIG) -j $(THREADS)
-	$(call run_stage,check_slices_final,env CHECK_DB=$(BUILD)/6_final.odb $(OPENROAD) scripts/check_slices.tcl)
+# The command's verdict and the project's own checks are all run, and the
+# target fails at the end if any of them failed. The SDC sets no clock-path
+# slew limit, so clock-pin slew is not measured apart from the command's
+# electrical check.
+SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-placed check-final check-slices-routed scan-shift-final xcheck
+
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_eco.odb $(BUILD)/6_eco.gds
+	@failed=""; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every check passed"
+
+check-placed: $(BUILD)/3_place.odb
+	$(call run_stage,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
+
+check-final: $(BUILD)/6_eco.odb
+	$(call run_stage,check_final,$(OPENROAD) scripts/check_final.tcl)
+
+check-slices-routed: $(BUILD)/6_eco.odb
+	$(call run_stage,check_slices_routed,env CHECK_DB=$(BUILD)/6_eco.odb $(OPENROAD) scripts/check_slices.tcl)
+
+scan-shift-final: $(BUILD)/6_eco.odb
+	$(call run_stage,scan_shift_final,python3 scripts/scan_shift.py $(BUILD)/6_eco.odb)
 
 early: $(BUILD)/3_place.odb
 	signoff run $(CONFIG) --early $(BUILD)/3_place.odb --out build/signoff/early -j $(THREADS)

@@ -47,6 +47,12 @@ set_input_delay {*}$ring_outside -min 0 $ring_inputs
 set_output_delay {*}$ring_outside -max 3000 $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
+# RESETS
+# In test mode both reset pins drive the synchronous resets directly. The
+# tester changes them only while both clocks are stopped, so they keep the
+# port budget for setup and get no hold check.
+set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+
 # RING HANDSHAKE
 # The handshake crosses between clocks that the tester may run at any phase, so
 # its functional paths keep the bound of the functional mode and no hold check.

@@ -88,7 +88,7 @@ set sdc_shift constraints/shift.sdc
 
 # LAYERS
 set signal_layers {M2 M7}
-set clock_layers {M4 M7}
+set clock_layers {M5 M7}
 
 # STAGE DATABASES
 set stage_db(synth) $build_dir/1_synth.v
@@ -100,4 +100,6 @@ set stage_db(place) $build_dir/3_place.odb
 set stage_db(cts) $build_dir/4_cts.odb
 set stage_db(route) $build_dir/5_route.odb
 set stage_db(final) $build_dir/6_final.odb
-set stage_db(gds) $build_dir/6_final.gds
+set stage_db(eco) $build_dir/6_eco.odb
+set stage_def(eco) $build_dir/6_eco.def
+set stage_db(gds) $build_dir/6_eco.gds

@@ -23,7 +23,7 @@ set block [ord::get_db_block]
 # M7, so the tree builder and the repairs take the M5 values instead.
 source $rc_script
 set_wire_rc -clock -layer M5
-set_routing_layers -signal [join $signal_layers -] -clock M5-M7
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 
 # SRAM CLOCKS

@@ -22,7 +22,7 @@ set block [ord::get_db_block]
 # The extracted parasitics are read into each corner.
 source $rc_script
 set_wire_rc -clock -layer M5
-set_routing_layers -signal [join $signal_layers -] -clock M5-M7
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_final.spef
@@ -54,6 +54,17 @@ foreach net [$block getNets] {
   }
 }
 
+# MISSES
+# Only what fails on the extracted database is repaired, so a clean routed
+# database passes through unchanged.
+sta::set_gated_clk_checks_enabled 1
+sta::set_recovery_removal_checks_enabled 1
+set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
+set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF, %d slew, capacitance or fanout misses" \
+  [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $electrical]
+
 # REPAIRS
 # The global router follows the edits from here on, so that it can route the
 # changed nets again at the end. The slice registers are held as they are
@@ -65,12 +76,18 @@ global_route -start_incremental
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 1
 }
-repair_design
-repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering
+if {$electrical > 0} {
+  repair_design
+}
+if {$setup_slack < 0} {
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering
+}
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 0
 }
-repair_timing -hold -hold_margin 5
+if {$hold_slack < 0} {
+  repair_timing -hold -hold_margin 5
+}
 
 # LEGALIZATION
 # Cells that the repairs left alone are locked, so that only new and resized
@@ -160,7 +177,12 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-write_db $build_dir/6_eco.odb
+# VIEWS
+# As in the finishing stage, the database, DEF and netlist are written ahead
+# of extraction.
+write_db $stage_db(eco)
+write_def $stage_def(eco)
+write_verilog -remove_cells [concat $fill_cells $tap_cell] $build_dir/6_eco.v
 
 # TIMING
 define_process_corner -ext_model_index 0 X
@@ -169,8 +191,6 @@ write_spef $build_dir/6_eco.spef
 foreach corner {slow fast} {
   read_spef -corner $corner $build_dir/6_eco.spef
 }
-sta::set_gated_clk_checks_enabled 1
-sta::set_recovery_removal_checks_enabled 1
 set summary [open $report_dir/6_eco_timing.rpt w]
 foreach corner {slow fast} {
   set scene [sta::find_scene $corner]

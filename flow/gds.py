@@ -21,7 +21,7 @@ def settings(name):
 design_name = setting("design_name")
 build_dir = setting("build_dir")
 report_dir = setting("report_dir")
-def_file = f"{build_dir}/6_final.def"
+def_file = setting("stage_def(eco)")
 gds_file = setting("stage_db(gds)")
 
 # TECHNOLOGY

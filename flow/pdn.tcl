@@ -26,10 +26,16 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 
 # M8 STRAPS
 # M8 runs parallel to the rails, so it is a grid of its own: in the same grid
-# pdngen would stack the rail vias only where an M8 strap lies above them. The
-# cut pitch keeps the M8 to M9 arrays legal in the kit's deck.
+# pdngen leaves the rails under the M8 straps without vias and stops
+# (PDN-0179). In its own grid pdngen does not see those straps when it stacks
+# the rails, so each strap lies exactly over one rail of its own net and is
+# narrow enough to clear the stacks of the rails beside it. Rails of one net
+# lie on even multiples of the 0.27 um half row from the core's lower edge
+# (VSS) and on odd ones (VDD); a strap's centre is its offset above that edge.
+# The 0.36 um straps leave 0.05 um to the neighbouring stacks' M8 enclosures.
+# The cut pitch keeps the M8 to M9 arrays legal in the kit's deck.
 define_pdn_grid -name mesh -voltage_domains CORE
-add_pdn_stripe -grid mesh -layer M8 -width 1.6 -spacing 1.6 -pitch 12.96 -offset 3.24
+add_pdn_stripe -grid mesh -layer M8 -width 0.36 -spacing 2.61 -pitch 6.48 -offset 3.24
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM GRIDS

@@ -21,7 +21,7 @@ set block [ord::get_db_block]
 # PARASITICS AND LAYERS
 source $rc_script
 set_wire_rc -clock -layer M5
-set_routing_layers -signal [join $signal_layers -] -clock M5-M7
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_dont_use $dont_use
 
 # LAYER ADJUSTMENTS
@@ -78,7 +78,9 @@ repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 0
 }
-repair_timing -hold -hold_margin 5
+# Detailed routing cost up to 7.6 ps of hold at FF after a 5 ps margin here
+# (runs R05 and R06), so the margin is 12 ps.
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt

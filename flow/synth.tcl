@@ -32,8 +32,11 @@ opt -purge
 
 # REGISTER NAMES
 # Each flop takes the name of the register bit it drives, before mapping, so
-# that equivalence and the slice placement find it by name.
+# that equivalence and the slice placement find it by name. A flop that drives
+# an output port directly would take the port's own name, and extraction then
+# reads its pins as the port, so those flops get a suffix.
 splitnets
+yosys rename -wire -suffix _reg o:* {%ci1:+[Q]} {t:$_*DFF*} %i
 yosys rename -wire -move-to-cell {t:$_*DFF*}
 opt_clean -purge
 

@@ -26,6 +26,7 @@ proc um {value} {
 source scripts/utilization.tcl
 figure utilization [format "%.2f%%" $utilization] "56 +- 1" [expr {abs($utilization - 56.0) <= 1.0}]
 figure unplaced_cells $unplaced_cells 0 [expr {$unplaced_cells == 0}]
+figure placed_cells $placed_cells "48000 +- 10%" [expr {abs($placed_cells - 48000) <= 4800}]
 
 # DIE
 set die [$block getDieArea]

@@ -1,10 +1,11 @@
 include = "signoff/inquiline_aq.limits.toml"
 design = "design.json"
+patience = 4
 
 [files]
 synth = "build/inquiline_aq/1_synth.v"
-odb = "build/inquiline_aq/6_final.odb"
-gds = "build/inquiline_aq/6_final.gds"
+odb = "build/inquiline_aq/6_eco.odb"
+gds = "build/inquiline_aq/6_eco.gds"
 
 # MODES
 [[mode]]

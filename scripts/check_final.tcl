@@ -1,0 +1,37 @@
+source flow/config.tcl
+
+# DATABASE
+# The database that the ECO stage wrote, or the one named in CHECK_DB.
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_db [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : $stage_db(eco)}]
+set block [ord::get_db_block]
+
+# THRESHOLD VOLTAGES
+# Cells are counted like the placed cells, without taps, fill or decap.
+set cells 0
+foreach tag $vt_tags {
+  set count($tag) 0
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+    continue
+  }
+  if {[string match DECAP* [$master getName]]} {
+    continue
+  }
+  incr cells
+  regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> tag
+  incr count($tag)
+}
+set share [expr {double($count(SL)) / $cells}]
+puts [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%, at most %.0f%%)" $cells \
+  $count(L) $count(R) $count(SL) [expr {100.0 * $share}] [expr {100.0 * $slvt_share_max}]]
+if {$share > $slvt_share_max} {
+  puts "check_final: SLVT share over the limit"
+  exit 1
+}
+puts "check_final: SLVT share within the limit"
