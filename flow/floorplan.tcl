@@ -32,30 +32,13 @@ foreach inst [$block getInsts] {
 }
 
 # DIE SIZE
-# Utilization is measured on the placed database, after timing-driven
-# placement, port buffers and the scan-enable tree have added 2.5% to 7% to the
-# cell area, depending on the netlist. Taps take about 0.5% of the core at the
-# kit's distance.
-set utilization 0.56
-set aspect 1.6
-set growth 1.03
-set tap_share 0.005
+# The outline is fixed at RTL freeze. It was sized on the 12-lane netlist for
+# 56% utilization measured on the placed database (55.80% in run R04), with
+# the die 1.6 times as wide as it is tall: 3,447 sites by 425 rows of core
+# inside a 2.16 um margin.
 set margin 2.16
-foreach lib [[ord::get_db] getLibs] {
-  if {[$lib findSite $site] ne "NULL"} {
-    set site_object [$lib findSite $site]
-  }
-}
-set row_height [expr {double([$site_object getHeight]) / $dbu}]
-set site_width [expr {double([$site_object getWidth]) / $dbu}]
-set core_area [expr {($cell_area * $growth + $macro_area) / ($utilization - $tap_share)}]
-
-# The die is aspect x height by height with the core inset by the margin.
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_area}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_height [expr {round(($die_height - 2.0 * $margin) / $row_height) * $row_height}]
-set core_width [expr {round(($aspect * $die_height - 2.0 * $margin) / $site_width) * $site_width}]
+set core_width 186.138
+set core_height 114.75
 set die_width [expr {$core_width + 2.0 * $margin}]
 set die_height [expr {$core_height + 2.0 * $margin}]
 set core_right [expr {$margin + $core_width}]
@@ -311,7 +294,7 @@ foreach inst [$block getInsts] {
     set tap_area [expr {$tap_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   }
 }
-set expected [expr {100.0 * ($cell_area * $growth + $tap_area + $macro_area) / ($core_width * $core_height)}]
-puts [format "floorplan: taps %.1f um2, expected utilization after placement %.2f%%" $tap_area $expected]
+set synthesized [expr {100.0 * ($cell_area + $tap_area + $macro_area) / ($core_width * $core_height)}]
+puts [format "floorplan: taps %.1f um2, utilization of the synthesized netlist %.2f%%" $tap_area $synthesized]
 
 write_db $stage_db(floorplan)
