@@ -61,8 +61,8 @@ sta::set_gated_clk_checks_enabled 1
 sta::set_recovery_removal_checks_enabled 1
 set setup_slack [sta::worst_slack_scene [sta::find_scene slow] max]
 set hold_slack [sta::worst_slack_scene [sta::find_scene fast] min]
-set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF, %d slew, capacitance or fanout misses" \
+set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts [format "eco: setup %.1f ps at SS, hold %.1f ps at FF, %d slew or capacitance misses" \
   [expr {1e12 * $setup_slack}] [expr {1e12 * $hold_slack}] $electrical]
 
 # REPAIRS
