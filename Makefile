@@ -19,10 +19,10 @@ FLOW_CONFIG := flow/config.tcl
 SDC := constraints/func.sdc constraints/shift.sdc
 
 .PHONY: all synth floorplan place cts route final gds eco signoff early bench check check-faults xcheck scan-shift scan-shift-fault ci ci-bench clean FORCE \
-  check-placed check-final check-slices-routed scan-shift-final
+  check-placed check-final check-slices-routed scan-shift-final views
 .DELETE_ON_ERROR:
 
-all: gds
+all: gds views
 
 # LIBERTY
 # The kit ships most Liberty gzipped, so every stage reads decompressed copies
@@ -141,6 +141,19 @@ $(BUILD)/6_eco.gds: $(STAMPS)/gds.hash
 
 gds: $(BUILD)/6_eco.gds
 
+# HAND-OFF VIEWS
+# Timing models are written one corner a session. The views folder also gets
+# the abstract, netlist, parasitics, GDS and both modes' SDC.
+VIEWS := $(BUILD)/views
+
+$(VIEWS)/$(DESIGN)_slow.lib: $(BUILD)/6_eco.odb $(BUILD)/6_eco.gds flow/views.tcl
+	$(call run_stage,views_slow,env CORNER=slow $(OPENROAD) flow/views.tcl)
+
+$(VIEWS)/$(DESIGN)_fast.lib: $(BUILD)/6_eco.odb flow/views.tcl
+	$(call run_stage,views_fast,env CORNER=fast $(OPENROAD) flow/views.tcl)
+
+views: $(VIEWS)/$(DESIGN)_slow.lib $(VIEWS)/$(DESIGN)_fast.lib
+
 # SIGN-OFF
 # The command's verdict and the project's own checks are all run, and the
 # target fails at the end if any of them failed. The SDC sets no clock-path
@@ -149,7 +162,7 @@ gds: $(BUILD)/6_eco.gds
 SIGNOFF_FLAGS ?=
 OWN_CHECKS := check-placed check-final check-slices-routed scan-shift-final xcheck
 
-signoff: $(BUILD)/1_synth.v $(BUILD)/6_eco.odb $(BUILD)/6_eco.gds
+signoff: $(BUILD)/1_synth.v $(BUILD)/6_eco.odb $(BUILD)/6_eco.gds views
 	@failed=""; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	for check in $(OWN_CHECKS); do \
@@ -209,7 +222,7 @@ xcheck:
 CI_STEPS := ci-bench xcheck place early check check-faults scan-shift scan-shift-fault
 
 ci-bench:
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci -j $(THREADS)
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/ci -j $(THREADS)
 
 ci:
 	@passed=0; failed=0; \
