@@ -31,7 +31,7 @@ set_load 4 [all_outputs]
 # CORE CLOCK PORTS
 # Chains 0 to 6 and the core reset are driven by the tester on core_clk.
 set core_outside [at_mean_arrival core_clk]
-set core_inputs [get_ports {pix_tvalid pix_tdata[*] pix_tlast pix_tuser[*] pix_tid[*] rec_tready core_rst_n scan_enable test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set core_inputs [get_ports {pix_tvalid pix_tdata[*] pix_tlast pix_tuser[*] pix_tid[*] rec_tready scan_enable test_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
 set core_outputs [get_ports {pix_tready rec_tvalid rec_tdata[*] rec_tlast scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
 set_input_delay {*}$core_outside -max 3000 $core_inputs
 set_input_delay {*}$core_outside -min 0 $core_inputs
@@ -40,7 +40,7 @@ set_output_delay {*}$core_outside -min 0 $core_outputs
 
 # RING CLOCK PORTS
 set ring_outside [at_mean_arrival ring_clk]
-set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n scan_in[7]}]
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] scan_in[7]}]
 set ring_outputs [get_ports {ring_out_valid ring_out_data[*] scan_out[7]}]
 set_input_delay {*}$ring_outside -max 3000 $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
@@ -49,9 +49,12 @@ set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # RESETS
 # In test mode both reset pins drive the synchronous resets directly. The
-# tester changes them only while both clocks are stopped, so they keep the
-# port budget for setup and get no hold check.
-set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]
+# tester changes them only while both clocks are stopped, so they are
+# asynchronous inputs here too: bounded to the 7 ns that the 30% input budget
+# leaves of the period, with no hold check.
+set raw_resets [get_ports {core_rst_n ring_rst_n}]
+set_max_delay -ignore_clock_latency 7000 -from $raw_resets
+set_false_path -hold -from $raw_resets
 
 # RING HANDSHAKE
 # The handshake crosses between clocks that the tester may run at any phase, so
