@@ -16,7 +16,8 @@ CONFIG := signoff/$(DESIGN).toml
 
 RTL := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
 FLOW_CONFIG := flow/config.tcl
-SDC := constraints/func.sdc constraints/shift.sdc
+# The flow reads only the functional constraints; shift mode is judged at sign-off
+SDC := constraints/func.sdc
 
 .PHONY: all synth floorplan place cts route final gds eco signoff early bench check check-faults xcheck scan-shift scan-shift-fault ci ci-bench clean FORCE \
   check-placed check-final check-slices-routed scan-shift-final views
@@ -146,7 +147,7 @@ gds: $(BUILD)/6_eco.gds
 # the abstract, netlist, parasitics, GDS and both modes' SDC.
 VIEWS := $(BUILD)/views
 
-$(VIEWS)/$(DESIGN)_slow.lib: $(BUILD)/6_eco.odb $(BUILD)/6_eco.gds flow/views.tcl
+$(VIEWS)/$(DESIGN)_slow.lib: $(BUILD)/6_eco.odb $(BUILD)/6_eco.gds flow/views.tcl constraints/shift.sdc
 	$(call run_stage,views_slow,env CORNER=slow $(OPENROAD) flow/views.tcl)
 
 $(VIEWS)/$(DESIGN)_fast.lib: $(BUILD)/6_eco.odb flow/views.tcl
