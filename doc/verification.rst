@@ -133,12 +133,16 @@ input.
    * - scan shift through every chain, flop by flop against the recorded order
      - scripts/scan_shift.py DATABASE
      - two flops of one chain swapped in the order
-   * - floorplan, pins, macros, scan chains and layers on the placed database
+   * - floorplan, pins, macros, scan chains and layers on the placed database,
+       with utilization (56 +- 1%) and cells as placed (48,000 +- 10%)
      - scripts/check_floorplan.tcl
-     - ten edited databases (scripts/test_checks.sh, tests/cases/checks/)
+     - nine edited databases (scripts/test_checks.sh, tests/cases/checks/)
+   * - SLVT share of the cells on the final database (at most 35%)
+     - scripts/check_final.tcl
+     - every other logic cell swapped to SLVT (same runner)
    * - every sliced register in its column and bit order
      - scripts/check_slices.tcl
      - moved and reordered slice flops (same runner)
-   * - utilization and cells as placed
+   * - utilization and cells as placed, as figures for the two checks above
      - scripts/utilization.tcl
      - (figures only)

@@ -31,7 +31,7 @@ set share [expr {double($count(SL)) / $cells}]
 puts [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%, at most %.0f%%)" $cells \
   $count(L) $count(R) $count(SL) [expr {100.0 * $share}] [expr {100.0 * $slvt_share_max}]]
 if {$share > $slvt_share_max} {
-  puts "check_final: SLVT share over the limit"
+  puts "MISS  SLVT share over the limit"
   exit 1
 }
 puts "check_final: SLVT share within the limit"
