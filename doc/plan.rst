@@ -327,5 +327,14 @@ R02), so the RTL defaults to twelve, which placed 48,172 (run R04). With twelve
 lanes S1 = 10 and S2 = 1, so two sweeps decide and the third is skipped.
 
 The die follows from 56% utilization of the placed cells. At twelve lanes the core
-is 186.14 x 114.75 um and the die 190.46 x 119.07 um. The floorplan script sizes it
-from the netlist until RTL freeze, when it will be fixed.
+is 186.138 x 114.75 um (3,447 sites by 425 rows) inside a 2.16 um margin, and the
+die 190.458 x 119.07 um, 1.5996:1. Run R04 measured 55.80% on it.
+
+RTL freeze
+----------
+
+The RTL is frozen with the outline above, which flow/floorplan.tcl now fixes
+instead of sizing it from the netlist. The first full pass (run R08) called for no
+RTL change: its misses lie in the flow and the constraints. A later RTL change
+needs a reason from a report, a review or a failing test, and goes through the
+same review as the plan.

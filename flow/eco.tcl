@@ -76,8 +76,12 @@ global_route -start_incremental
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 1
 }
+# The repairs see estimated wires from here on. In run R08 a 137-pin net
+# read 400 ps of slew extracted against an estimate under the 320 ps limit,
+# so only 3 of its 112 misses were repaired. The slew and capacitance limits
+# are tightened for the repair to cover that gap.
 if {$electrical > 0} {
-  repair_design
+  repair_design -slew_margin 40 -cap_margin 20
 }
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering
