@@ -33,19 +33,24 @@ add_pdn_connect -grid core -layers {M2 M9} -max_columns 1
 # lie on even multiples of the 0.27 um half row from the core's lower edge
 # (VSS) and on odd ones (VDD); a strap's centre is its offset above that edge.
 # The 0.36 um straps leave 0.05 um to the neighbouring stacks' M8 enclosures.
-# The cut pitch keeps the M8 to M9 arrays legal in the kit's deck.
+# The rail stacks under a strap join it to M9 with one V8 cut at each crossing.
+# The grid's own M8 to M9 connection is also one cut, which falls on the
+# stack's cut: a full array stood beside it, closer than the deck's V8 spacing
+# (run R08).
 define_pdn_grid -name mesh -voltage_domains CORE
 add_pdn_stripe -grid mesh -layer M8 -width 0.36 -spacing 2.61 -pitch 6.48 -offset 3.24
-add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
+add_pdn_connect -grid mesh -layers {M8 M9} -max_rows 1 -max_columns 1
 
 # SRAM GRIDS
 # Each SRAM has VDD and VSS bars across its width on M4. The M9 strap pitch is
 # below the width of the narrowest SRAM less one strap, so every SRAM is crossed
 # by both nets. A halo here would cut the core straps beside the SRAM. Left to
 # itself pdngen sets the V6 cuts of these stacks 34 nm apart, below the deck's
-# spacing, so they share the cut pitch of the M8 to M9 arrays.
+# spacing, so they take a 0.114 um cut pitch. Four columns keep each stack's M7
+# landing under the deck's 0.64 um limit on M7 width across its direction; the
+# full strap width broke it (run R08).
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells $macro_names -halo {0 0 0 0}
-add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -cut_pitch 0.114
+add_pdn_connect -grid sram -layers {M4 M9} -max_rows 1 -max_columns 4 -cut_pitch 0.114
 
 pdngen
 

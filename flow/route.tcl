@@ -73,7 +73,9 @@ global_route -start_incremental
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 1
 }
-repair_design
+# Extracted slews ran up to 25% over these estimates on long high-fanout nets
+# (run R08: 400 ps against a 320 ps limit), so the limits carry a margin.
+repair_design -slew_margin 40 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffering
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 0
