@@ -335,6 +335,7 @@ RTL freeze
 
 The RTL is frozen with the outline above, which flow/floorplan.tcl now fixes
 instead of sizing it from the netlist. The first full pass (run R08) called for no
-RTL change: its misses lie in the flow and the constraints. A later RTL change
-needs a reason from a report, a review or a failing test, and goes through the
-same review as the plan.
+RTL change. Its misses lie in the flow: a placement buffer that drives the edge
+lanes' steering net to 137 pins, repaired on estimated wires that hid its slew,
+and via arrays of the power grid. A later RTL change needs a reason from a
+report, a review or a failing test, and goes through the same review as the plan.

@@ -106,3 +106,15 @@ Liberty are estimates.
      - 53,874 (with ECO hold buffers)
      - 58.8%
      - r07_eco.rst
+   * - R08
+     - 3a59fbd (clean clone, make signoff)
+     - 12
+     - full sign-off on the ECO stage's database
+     - -66.2
+     - -1,172
+     - +4.0 (FF, both modes)
+     - 0
+     - 472 (M7.W.2 110, V8.S.1-2 362, grid)
+     - 48,112 placed; 56,185 routed
+     - 55.83%
+     - r08_full_pass.rst

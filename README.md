@@ -9,34 +9,44 @@ records leave on a 32-bit AXI4-Stream. A register ring programs a context for ea
 of sixteen streams. It is one flat block on ASAP7 with six SRAMs, to be closed at
 1.125 GHz.
 
-![Routed layout, signal layers M2 to M7, run R05](doc/layout.png)
+![Routed layout of run R08](runs/r08_routed.png)
 
-**Status: not signed off.** The full-size design is routed with no router
-marker, and setup is met at every corner in both modes (run R06, the sign-off
-command's timing on the routed database). Four items are open in signoff/pending:
-hold at FF in func (4 endpoints, -2.6 ps), hold in shift (46 endpoints), parasitics
-missing on 79 ring port nets, and one supply short on M8. Power, IR drop, DRC, LVS,
-gate-level simulation and equivalence have not been run yet.
+**Status: not signed off.** One `make signoff` from a clean checkout (run R08)
+reached a verdict at every check: 24 checks pass, among them hold in both modes
+at every corner, IR drop, power, LVS, gate-level simulation, equivalence and
+crossings. Four items are open in signoff/pending: setup at SS (-66.2 ps on 38
+endpoints behind one 137-pin net of the edge-lane field), slew on that same net,
+and two DRC rules in the power grid (V8 spacing and M7 width). The grid fix is
+committed and clean on a layout of the grid alone; the slew margins are
+committed for the ECO stage and for global routing. The RTL is frozen with the
+outline.
 
 ## Targets and measured results
 
-Figures are from the runs named; runs/index.rst gives the commit of each.
+Figures are from the runs named; runs/index.rst gives the commit of each. SRAM
+timing and power rest on typical-only views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup +6.9 ps with extracted parasitics | R06 |
-| hold at FF, uncertainty 8 ps | clean | -2.6 ps on 4 endpoints (func; +3.7 ps after the ECO, R07); -194 ps on 46 (shift, SS) | R06, R07 |
-| ring clock | 5 ns | setup met (all R06 setup items pass) | R06 |
-| cells as placed | about 48,000 | 48,172 before the clock tree (12 candidate lanes); 53,648 routed | R04, R05 |
-| utilization | 56% | 55.80% | R04 |
-| outline | 1.6:1 | 190.46 x 119.07 um die | R04 |
-| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers, 1 M8 supply short | R05, R06 |
-| SLVT share | at most 35% | 1.1% (587 cells) | R05 |
-| static IR drop | at most 3% per rail | not run | |
-| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | bench workload |
-| decision latency | at most 900 cycles | 570 | bench workload |
-| bench, coverage, mutants | all pass | 12 of 12 runs; 99.4% lines, 98.5% branches; 30/30 and 19/20 mutants | bench, commit d43ab17 |
-| scan chains | 8, flushed | 8,926 flops pass the shift simulation | placed database, R04 |
+| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup -66.2 ps on 38 of 18,515 endpoints (TT +164.6 ps, FF +226.4 ps) | R08 |
+| hold, uncertainty 8 ps | clean at SS and FF | +4.0 ps at FF in func and shift; +12.9 ps at SS | R08 |
+| ring clock | 5 ns | met | R08 |
+| scan shift at 100 MHz | clean | setup +742 ps, hold +4.0 ps | R08 |
+| port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port register skew 27.2 ps at SS (at most 44.4 ps) | R08 |
+| cells as placed | about 48,000 | 48,112 before the clock tree (12 candidate lanes); 56,185 routed | R08 |
+| utilization | 56% | 55.83% | R08 |
+| outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R08 |
+| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers, 0 shorts or opens | R08 |
+| DRC | no class of error beyond a stock block's | 472 markers in two grid rules (48 of 240 windows) | R08 |
+| LVS | clean | pass (metal traced to cell pins) | R08 |
+| SLVT share | at most 35% | 1.2% (661 of 56,185 cells) | R08 |
+| static IR drop | at most 3% per rail | VDD 1.40%, VSS 0.86%, fed over the M9 straps (estimate) | R08 |
+| power | (no limit) | 42.97 mW at TT on the workload, 26.37 mW of it in the SRAMs (estimate) | R08 |
+| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R08 |
+| decision latency | at most 900 cycles | 570 | R08 |
+| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.4% lines, 98.5% branches; 30/30 and 19/20 mutants | R08 |
+| slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R08 |
+| scan chains | 8, flushed | 8,926 flops pass the shift simulation on the final database | R08 |
 
 ## Using it
 
@@ -48,10 +58,11 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench with mutants, four-state reset check, flow through global placement, early sign-off, floorplan and slice checks with their bad inputs, scan shift |
+| `make ci` | bench with coverage and mutants, four-state reset check, flow through global placement, early sign-off, floorplan and slice checks with their bad inputs, scan shift |
 | `make bench` | `signoff run` of lock, design and bench |
 | `make place` | synthesis, floorplan, power grid, scan, slices, global placement |
-| `make signoff` | the full flow from a clean checkout, then `signoff run` and the project's own checks |
+| `make signoff` | the full flow from a clean checkout through the ECO stage and GDS, the hand-off views, then `signoff run` with every check and the project's own checks (floorplan and cells as placed, SLVT share, slices on the routed database, scan shift on the final database, four-state reset check) |
+| `make views` | hand-off views: abstract, timing models at SS and FF, netlist, SPEF, GDS, SDC |
 
 `build/` holds every output and is not committed. Stages rerun when the content of
 their inputs changes.
@@ -62,23 +73,19 @@ their inputs changes.
 - doc/interface.rst: ports, records, ring and registers
 - doc/verification.rst: model, bench runs, coverage, mutants and the project's own checks
 - doc/design_review.rst: faults found in the plan and their fixes
+- doc/integration.rst: hand-off views, outline, pins, supply, clocks and test
 - runs/: the table of runs and a record of each run that decided something
 
 ## Open items
 
-- The four rows of signoff/pending (hold at FF and in shift, ring port parasitics,
-  one M8 short), from run R06.
-- The ECO stage (flow/eco.tcl) ran once on the routed database: 4,283 hold
-  buffers in all, setup +3.4 ps at SS and hold +3.7 ps at FF in func, 0 router
-  markers after 47 minutes (it reroutes every signal net once anything changes).
-  The sign-off configuration still names 6_final.odb, not the ECO's database.
-- Causes found for the pending rows: the 79 nets without parasitics are port nets
-  whose driving flops carry the port's own name (the synthesis rename of flops to
-  their nets), so the extracted nodes read as instance pins; the shift-mode hold
-  misses all start at the raw reset pins through the test-mode bypass, which the
-  shift constraints leave without the hold exception that func has.
-- Not run on the routed database: power, IR drop, DRC, LVS, gate-level simulation,
-  equivalence against the RTL and the synthesized netlist, and the faults check.
-  `make signoff` has not yet been run from a clean checkout.
-- The scan shift simulation ran on the placed database, not yet on the final one.
-- RTL freeze is not declared; the die outline follows the netlist until then.
+- The four rows of signoff/pending from run R08: setup at SS and slew on the
+  edge lanes' steering net, and the grid's V8 spacing and M7 width markers. The
+  fixes for the grid and for slew at global routing are committed after R08 and
+  have not yet had a full pass; the ECO stage's slew margins ran in R09.
+- The locked limits plan 96,000 cells where the specification says about
+  48,000 (row limits_cells in signoff/pending).
+- The SDC sets no clock-path slew limit, so no own clock-slew measurement is
+  made; the command's clocks check reads 58.0 ps at TT against its 60 ps.
+- RTL comparison: 11 of 27,588 compare points rest on 20,000 random cycles
+  rather than a proof (block-sum beat sums).
+- DRC ran on 48 of the die's 240 windows, as the command draws them.
