@@ -13,7 +13,7 @@ Bench runs
 ----------
 
 Each run is ``+test=NAME``. All twelve pass on the RTL of the last commit (about
-5 s of simulation in all, 388,000 core cycles).
+5 s of simulation in all, 391,000 core cycles).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +36,9 @@ Each run is ``+test=NAME``. All twelve pass on the RTL of the last commit (about
      - DR-8, DR-13, DR-15
    * - backpressure
      - rec_tready low or random across frame ends, with and without a next frame,
-       across a narrowing seam and at the end of a 4096-wide frame
+       across a narrowing seam and at the end of a 4096-wide frame, and low through
+       a search while the next frame's blocks fill the record FIFO, so that the
+       decision waits for room
      - DR-6
    * - errors
      - every frame-error kind, the positional rule, recovery, row 2176, STATUS bit 0
@@ -74,9 +76,21 @@ lanes). At eight lanes decision_cycles was 837.
 Coverage and mutants
 --------------------
 
-Coverage of the last commit's RTL is 99.4% of lines and 98.5% of branches. What is
-not reached is the search's queued frame-end path and one wait branch of its
-decision step, which the ingest's seam rule keeps from being used.
+Coverage of the last commit's RTL is 99.4% of lines and 98.7% of branches. What is
+not reached is in the offset search, and no input can reach it:
+
+* The one-entry queue for a frame end that arrives while the search is busy (the
+  queued arms of start_error, start_parity and start_stream, and the load of the
+  queue registers). The ingest launches the slot that ends a frame, a seam, drain
+  or error item, only while search_ready is high and no frame end is on its way.
+  search_ready rises only when the previous frame's decision has been taken, and
+  the search is then back in IDLE, so every frame end finds it idle and
+  queue_load never fires. The queue (a valid bit, the error, parity and stream
+  registers and their clock gate) is therefore dead hardware. It was found after
+  RTL freeze and stays in until the next RTL change.
+* The default arm of the state case. state_q is reset to IDLE and every arm moves
+  it to a named state, so the two unused codes of the 4-bit register occur only
+  through scan shift.
 
 Mutants were drawn three times (the default draw and seeds 1 and 2):
 

@@ -288,6 +288,9 @@ def run_backpressure():
         Frame(7, 4096, 16, BLOCKY, seed=57, param=5, ready=READY_WINDOW, ready_param=3000),
         Frame(8, 64, 16, BLOCKY, seed=58, param=7, idle=3500, ready=READY_RANDOM, ready_param=128),
         Frame(9, 64, 16, FLAT, param=12, idle=100, ready=READY_WINDOW, ready_param=1200),
+        # The next frame's blocks fill the record FIFO during the search, so the decision waits for room
+        Frame(10, 128, 32, BLOCKY, seed=59, param=5, idle=1500, ready=READY_WINDOW, ready_param=1500),
+        Frame(11, 64, 64, BLOCKY, seed=60, param=4),
     ]
     return Run("backpressure", frames, writes)
 

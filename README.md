@@ -44,7 +44,7 @@ timing and power rest on typical-only views, so those figures are estimates.
 | power | (no limit) | 42.97 mW at TT on the workload, 26.37 mW of it in the SRAMs (estimate) | R08 |
 | frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R08 |
 | decision latency | at most 900 cycles | 570 | R08 |
-| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.4% lines, 98.5% branches; 30/30 and 19/20 mutants | R08 |
+| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.4% lines, 98.5% branches (98.7% with the DECIDE wait test added after R08); 30/30 and 19/20 mutants | R08 |
 | slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R08 |
 | scan chains | 8, flushed | 8,926 flops pass the shift simulation on the final database | R08 |
 
@@ -89,3 +89,7 @@ their inputs changes.
 - RTL comparison: 11 of 27,588 compare points rest on 20,000 random cycles
   rather than a proof (block-sum beat sums).
 - DRC ran on 48 of the die's 240 windows, as the command draws them.
+- The offset search's one-entry frame-end queue can never be loaded, because
+  the ingest ends a frame only while the search is idle (doc/verification.rst,
+  coverage). It is dead hardware, found after RTL freeze, and goes at the next
+  RTL change.
