@@ -83,8 +83,10 @@ foreach inst [dict keys $slices] {
 if {$electrical > 0} {
   repair_design -slew_margin 40 -cap_margin 20
 }
+# Extracted setup slack came out 12 ps below the estimate that the repair
+# had reached (run R09), so it aims 20 ps above zero.
 if {$setup_slack < 0} {
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffering
+  repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering
 }
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 0
