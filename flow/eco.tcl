@@ -165,8 +165,10 @@ foreach net $changed {
 }
 global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
 if {[llength $changed]} {
+  # Clock nets keep their wires unless they changed: rerouted in R09, one
+  # leaf's slew rose from 58.0 to 60.4 ps at TT, over the clocks check's 60 ps.
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
