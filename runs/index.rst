@@ -118,3 +118,15 @@ Liberty are estimates.
      - 48,112 placed; 56,185 routed
      - 55.83%
      - r08_full_pass.rst
+   * - R09
+     - 4769d70 (ECO stage on R08's 6_final)
+     - 12
+     - full sign-off on the ECO stage's database
+     - -6.3
+     - -22.8
+     - +2.7 (FF, both modes)
+     - 0
+     - 472 (grid, as R08)
+     - 56,252 routed
+     - as R08
+     - r09_eco_slew.rst

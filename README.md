@@ -9,17 +9,18 @@ records leave on a 32-bit AXI4-Stream. A register ring programs a context for ea
 of sixteen streams. It is one flat block on ASAP7 with six SRAMs, to be closed at
 1.125 GHz.
 
-![Routed layout of run R08](runs/r08_routed.png)
+![Routed layout of run R09](runs/r09_routed.png)
 
 **Status: not signed off.** One `make signoff` from a clean checkout (run R08)
-reached a verdict at every check: 24 checks pass, among them hold in both modes
-at every corner, IR drop, power, LVS, gate-level simulation, equivalence and
-crossings. Four items are open in signoff/pending: setup at SS (-66.2 ps on 38
-endpoints behind one 137-pin net of the edge-lane field), slew on that same net,
-and two DRC rules in the power grid (V8 spacing and M7 width). The grid fix is
-committed and clean on a layout of the grid alone; the slew margins are
-committed for the ECO stage and for global routing. The RTL is frozen with the
-outline.
+reached a verdict at every check, and the ECO stage with slew margins (run R09)
+brought its database to 25 passing checks, among them hold in both modes at
+every corner, slew, IR drop, power, LVS, gate-level simulation, equivalence and
+crossings. Open in signoff/pending: setup at SS (-6.3 ps on 4 endpoints behind
+the edge lanes' steering register), one clock leaf 0.4 ps over the clock slew
+limit at TT, and two DRC rules in the power grid (V8 spacing and M7 width). The
+grid fix is committed and clean on a layout of the grid alone, and the ECO now
+keeps clock wires and aims 20 ps above zero; neither has had a full pass yet.
+The RTL is frozen with the outline.
 
 ## Targets and measured results
 
@@ -28,20 +29,22 @@ timing and power rest on typical-only views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup -66.2 ps on 38 of 18,515 endpoints (TT +164.6 ps, FF +226.4 ps) | R08 |
-| hold, uncertainty 8 ps | clean at SS and FF | +4.0 ps at FF in func and shift; +12.9 ps at SS | R08 |
+| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup -6.3 ps on 4 of 18,515 endpoints (R08: -66.2 ps on 38); TT and FF met | R09 |
+| hold, uncertainty 8 ps | clean at SS and FF | +2.7 ps at FF in func and shift | R09 |
 | ring clock | 5 ns | met | R08 |
 | scan shift at 100 MHz | clean | setup +742 ps, hold +4.0 ps | R08 |
 | port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port register skew 27.2 ps at SS (at most 44.4 ps) | R08 |
 | cells as placed | about 48,000 | 48,112 before the clock tree (12 candidate lanes); 56,185 routed | R08 |
 | utilization | 56% | 55.83% | R08 |
 | outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R08 |
-| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers, 0 shorts or opens | R08 |
-| DRC | no class of error beyond a stock block's | 472 markers in two grid rules (48 of 240 windows) | R08 |
+| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers, 0 shorts or opens | R08, R09 |
+| slew, capacitance | Liberty's limits | met (R08: 61 pins over 320 ps on one net) | R09 |
+| clock pin slew | the clocks check's 60 ps | 60.4 ps on one leaf pin at TT (R08: 58.0 ps) | R09 |
+| DRC | no class of error beyond a stock block's | 472 markers in two grid rules (48 of 240 windows); none on the fixed grid alone | R08, R09 |
 | LVS | clean | pass (metal traced to cell pins) | R08 |
 | SLVT share | at most 35% | 1.2% (661 of 56,185 cells) | R08 |
-| static IR drop | at most 3% per rail | VDD 1.40%, VSS 0.86%, fed over the M9 straps (estimate) | R08 |
-| power | (no limit) | 42.97 mW at TT on the workload, 26.37 mW of it in the SRAMs (estimate) | R08 |
+| static IR drop | at most 3% per rail | VDD 1.39%, VSS 0.89%, fed over the M9 straps (estimate) | R09 |
+| power | (no limit) | 42.89 mW at TT on the workload, about 26.4 mW of it in the SRAMs (estimate) | R09 |
 | frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R08 |
 | decision latency | at most 900 cycles | 570 | R08 |
 | bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.4% lines, 98.5% branches (98.7% with the DECIDE wait test added after R08); 30/30 and 19/20 mutants | R08 |
@@ -78,10 +81,10 @@ their inputs changes.
 
 ## Open items
 
-- The four rows of signoff/pending from run R08: setup at SS and slew on the
-  edge lanes' steering net, and the grid's V8 spacing and M7 width markers. The
-  fixes for the grid and for slew at global routing are committed after R08 and
-  have not yet had a full pass; the ECO stage's slew margins ran in R09.
+- The four sign-off rows of signoff/pending from run R09: setup at SS, one clock
+  leaf's slew, and the grid's V8 spacing and M7 width markers. The grid fix, the
+  slew margins at global routing, and the ECO's clock wires and setup margin are
+  committed after R08 and R09 and have not yet had a full pass.
 - The locked limits plan 96,000 cells where the specification says about
   48,000 (row limits_cells in signoff/pending).
 - The SDC sets no clock-path slew limit, so no own clock-slew measurement is
