@@ -318,6 +318,18 @@ and M9 only, with via stacks to the rails and to the SRAMs' M4 supply pins. Stat
 drop is at most 3% per rail with 2.0 mW per 256x128, 0.9 mW per 128x64 and 0.7 mW per
 256x32. SLVT is allowed on at most 35% of cells.
 
+The grid is drawn as follows (flow/pdn.tcl):
+
+* M9 straps 1.6 um wide, VDD and VSS 3.24 um apart on a 6.48 um pitch, across the
+  whole die. They are the block's supply pins.
+* One-cut via stacks from every M2 rail to every M9 strap of its net.
+* M8 straps 0.36 um wide on a 6.48 um pitch, each centred on a rail of its own
+  net, because M8 runs parallel to the rails: a wider strap would cover rails of
+  the other net and cut their stacks off. The stacks under a strap join it to
+  M9 through their own V8 cut.
+* Via stacks of four columns from each SRAM's M4 supply bars to the M9 straps
+  above, so that the M7 landings stay within the deck's 0.64 um.
+
 Sizing
 ------
 
