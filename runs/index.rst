@@ -130,3 +130,15 @@ Liberty are estimates.
      - 56,252 routed
      - as R08
      - r09_eco_slew.rst
+   * - R10
+     - 31deb0d (clean clone, make signoff)
+     - 12
+     - detailed routing, stopped
+     - -8.0 (global route)
+     - -11.8
+     - +7.0 (FF, global route)
+     - 0
+     - not run
+     - 48,112 placed
+     - 55.83%
+     - r10_grid_and_margins.rst
