@@ -76,15 +76,16 @@ global_route -start_incremental
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 1
 }
-# The repairs see estimated wires from here on. In run R08 a 137-pin net
-# read 400 ps of slew extracted against an estimate under the 320 ps limit,
-# so only 3 of its 112 misses were repaired. The slew and capacitance limits
-# are tightened for the repair to cover that gap.
+# The repairs run on wire-load models from here on (EST-0027): estimates from
+# the incremental global route lack routes to many pins on a routed database
+# (EST-0026) and read +6.8 ps where extraction reads -29.9 ps. In run R08 the
+# repair so found 3 of a 137-pin net's 112 extracted slew misses, so the slew
+# and capacitance limits are tightened to cover the gap.
 if {$electrical > 0} {
   repair_design -slew_margin 40 -cap_margin 20
 }
-# Extracted setup slack came out 12 ps below the estimate that the repair
-# had reached (run R09), so it aims 20 ps above zero.
+# Extracted setup slack came out 12 ps below what the repair had seen
+# (run R09), so it aims 20 ps above zero.
 if {$setup_slack < 0} {
   repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffering
 }

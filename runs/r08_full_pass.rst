@@ -54,10 +54,11 @@ buffer alone takes 186 ps:
    ...
   -29.89   slack (VIOLATED)   u_front.g_lane[4].u_lane.gradient_y_q[10]/D
 
-The ECO stage saw the 112 extracted slew misses, but repair_design judges on
-estimated wires after the incremental global route and found only 3. Setup repair
-by resizing and cloning reached +6.0 ps on estimates, and the new detailed route
-then read -66.2 ps extracted.
+The ECO stage saw the 112 extracted slew misses, but its repairs ran on
+wire-load models (EST-0027, since the script estimates no parasitics after the
+incremental global route) and found only 3. Setup repair by resizing and
+cloning reached +6.0 ps on those models, and the new detailed route then read
+-66.2 ps extracted.
 
 Sign-off
 --------

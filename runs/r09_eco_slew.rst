@@ -14,10 +14,14 @@ detailed route of every signal net.
    [INFO RSZ-0098] No setup violations found
    [INFO DRT-0199]   Number of violations = 0.
 
-With the margins, the repair saw 50 slew misses on estimated wires where R08's
-run saw 3, and it split the 137-pin net. On estimated wires setup then passed,
-so setup repair did nothing, and the extracted database missed by 6.3 ps on
-four endpoints behind the same ingest register.
+With the margins, the repair saw 50 slew misses where R08's run saw 3, and it
+split the 137-pin net. Setup then passed on the wire-load models that the
+repairs run on (EST-0027), so setup repair did nothing, and the extracted
+database missed by 6.3 ps on four endpoints behind the same ingest register.
+Estimates from the incremental global route are no better on a routed
+database: tried on R08's 6_final, they lack routes to many pins (EST-0026) and
+read +6.8 ps and no slew miss where extraction reads -29.9 ps and 112. An ECO
+whose repairs judge the extracted parasitics is the next step.
 
 .. list-table::
    :header-rows: 1
