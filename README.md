@@ -84,7 +84,12 @@ their inputs changes.
 - The four sign-off rows of signoff/pending from run R09: setup at SS, one clock
   leaf's slew, and the grid's V8 spacing and M7 width markers. The grid fix, the
   slew margins at global routing, and the ECO's clock wires and setup margin are
-  committed after R08 and R09 and have not yet had a full pass.
+  committed after R08 and R09 and have not yet had a full pass (R10 was stopped
+  in detailed routing; at global route its setup was -8.0 ps).
+- The ECO stage's repairs run on wire-load models (EST-0027), and global-route
+  estimates on a routed database are no better (+6.8 ps against -29.9 ps
+  extracted), so the stage reaches its targets only through margins. Repairs that
+  judge the extracted parasitics are the next step.
 - The locked limits plan 96,000 cells where the specification says about
   48,000 (row limits_cells in signoff/pending).
 - The SDC sets no clock-path slew limit, so no own clock-slew measurement is
