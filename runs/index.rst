@@ -142,3 +142,15 @@ Liberty are estimates.
      - 48,112 placed
      - 55.83%
      - r10_grid_and_margins.rst
+   * - R11
+     - 652f56e (ECO stage on R08's 6_final)
+     - 12
+     - ECO detailed routing, stopped
+     - not judged
+     - not judged
+     - not judged
+     - 0
+     - 1,218 router markers after iteration 2
+     - as R09
+     - as R08
+     - r11_eco_clock_wires.rst
