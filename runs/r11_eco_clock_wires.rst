@@ -35,6 +35,8 @@ nets as fixed wires and converged more slowly than in R09:
      - 589
      - 1,218
 
-R09 reached 0 markers after its seventh iteration in 58 minutes of routing.
+The third iteration stood at 621 markers at 70% when the run was stopped, 55
+minutes into routing. R09 reached 0 markers after its seventh iteration in 58
+minutes.
 Whether R11's repairs close the last 6.3 ps is not known: the repairs still
 judge wire-load models, so a margin is no guarantee.
