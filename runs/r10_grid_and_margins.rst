@@ -38,3 +38,6 @@ The slew margins split the long nets before detailed routing, as intended, but
 setup repair without buffering (the slice registers are held) then ended 8 ps
 short on estimated wires. The next full pass needs setup repair at global route
 to reach a margin, as the ECO stage now does.
+
+No layout picture is kept: the run made no routed database, and its placement
+is the same as R08's (r08_routed.png shows the same cells, routed).

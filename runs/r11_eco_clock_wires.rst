@@ -40,3 +40,6 @@ minutes into routing. R09 reached 0 markers after its seventh iteration in 58
 minutes.
 Whether R11's repairs close the last 6.3 ps is not known: the repairs still
 judge wire-load models, so a margin is no guarantee.
+
+No layout picture is kept: the run wrote no database. Its cells are R09's plus
+two threshold swaps, so r09_routed.png shows the same layout.

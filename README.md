@@ -24,32 +24,32 @@ The RTL is frozen with the outline.
 
 ## Targets and measured results
 
-Figures are from the runs named; runs/index.rst gives the commit of each. SRAM
+Each figure names its run and commit (R08: 3a59fbd, make signoff from a clean clone; R09: 4769d70, the ECO stage on R08's routed database); runs/index.rst has every run. SRAM
 timing and power rest on typical-only views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup -6.3 ps on 4 of 18,515 endpoints (R08: -66.2 ps on 38); TT and FF met | R09 |
-| hold, uncertainty 8 ps | clean at SS and FF | +2.7 ps at FF in func and shift | R09 |
-| ring clock | 5 ns | met | R08 |
-| scan shift at 100 MHz | clean | setup +742 ps, hold +4.0 ps | R08 |
-| port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port register skew 27.2 ps at SS (at most 44.4 ps) | R08 |
-| cells as placed | about 48,000 | 48,112 before the clock tree (12 candidate lanes); 56,185 routed | R08 |
-| utilization | 56% | 55.83% | R08 |
-| outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R08 |
-| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers, 0 shorts or opens | R08, R09 |
-| slew, capacitance | Liberty's limits | met (R08: 61 pins over 320 ps on one net) | R09 |
-| clock pin slew | the clocks check's 60 ps | 60.4 ps on one leaf pin at TT (R08: 58.0 ps) | R09 |
-| DRC | no class of error beyond a stock block's | 472 markers in two grid rules (48 of 240 windows); none on the fixed grid alone | R08, R09 |
-| LVS | clean | pass (metal traced to cell pins) | R08 |
-| SLVT share | at most 35% | 1.2% (661 of 56,185 cells) | R08 |
-| static IR drop | at most 3% per rail | VDD 1.39%, VSS 0.89%, fed over the M9 straps (estimate) | R09 |
-| power | (no limit) | 42.89 mW at TT on the workload, about 26.4 mW of it in the SRAMs (estimate) | R09 |
-| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R08 |
-| decision latency | at most 900 cycles | 570 | R08 |
-| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.4% lines, 98.5% branches (98.7% with the DECIDE wait test added after R08); 30/30 and 19/20 mutants | R08 |
-| slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R08 |
-| scan chains | 8, flushed | 8,926 flops pass the shift simulation on the final database | R08 |
+| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup -6.3 ps on 4 of 18,515 endpoints (R08: -66.2 ps on 38); TT and FF met | R09 (4769d70) |
+| hold, uncertainty 8 ps | clean at SS and FF | +2.7 ps at FF in func and shift | R09 (4769d70) |
+| ring clock | 5 ns | met | R08 (3a59fbd) |
+| scan shift at 100 MHz | clean | setup +742 ps, hold +4.0 ps | R08 (3a59fbd) |
+| port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port register skew 27.2 ps at SS (at most 44.4 ps) | R08 (3a59fbd) |
+| cells as placed | about 48,000 | 48,112 before the clock tree (12 candidate lanes); 56,185 routed | R08 (3a59fbd) |
+| utilization | 56% | 55.83% | R08 (3a59fbd) |
+| outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R08 (3a59fbd) |
+| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers, 0 shorts or opens | R08 (3a59fbd), R09 (4769d70) |
+| slew, capacitance | Liberty's limits | met (R08: 61 pins over 320 ps on one net) | R09 (4769d70) |
+| clock pin slew | the clocks check's 60 ps | 60.4 ps on one leaf pin at TT (R08: 58.0 ps) | R09 (4769d70) |
+| DRC | no class of error beyond a stock block's | 472 markers in two grid rules (48 of 240 windows); none on a layout of the fixed grid alone (31deb0d, seeds 1 and 2, recorded in r08_full_pass.rst) | R08 (3a59fbd), R09 (4769d70) |
+| LVS | clean | pass (metal traced to cell pins) | R08 (3a59fbd) |
+| SLVT share | at most 35% | 1.2% (661 of 56,185 cells) | R08 (3a59fbd) |
+| static IR drop | at most 3% per rail | VDD 1.39%, VSS 0.89%, fed over the M9 straps (estimate) | R09 (4769d70) |
+| power | (no limit) | 42.89 mW at TT on the workload, about 26.4 mW of it in the SRAMs (estimate) | R09 (4769d70) |
+| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R08 (3a59fbd) |
+| decision latency | at most 900 cycles | 570 | R08 (3a59fbd) |
+| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.4% lines, 98.5% branches (98.7% at d4e9075, bench and coverage only, with the DECIDE wait test added after R08); 30/30 and 19/20 mutants | R08 (3a59fbd) |
+| slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R08 (3a59fbd) |
+| scan chains | 8, flushed | 8,926 flops pass the shift simulation on the final database | R08 (3a59fbd) |
 
 ## Using it
 
