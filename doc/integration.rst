@@ -6,13 +6,11 @@ ASAP7 layout with its abstract, timing models, netlist, parasitics, constraints
 and ring register map. Its ports, records, registers and resets are specified in
 the interface note. These notes give what the integrator needs beyond it.
 
-Every figure names its run. Most come from run R16 (ef2d67b), a full
-``make signoff`` from a clean clone. The sign-off command passed on R16, with
-29 checks passed. Of the project's own checks only the clock report at SS
-missed, by 1.7 ps on one register clock pin (61.7 ps against the project's
-60 ps target at SS). The sign-off command's clocks check, which judges slew at
-TT, passed. The block is not yet released. The outline and the pins have not
-changed since the outline was fixed at RTL freeze.
+Every figure names its run. Most come from run R18 (ee9a890), the full
+``make signoff`` from a clean clone that release 1.0 stands on. The sign-off
+command passed on R18 with 29 checks passed, every own check of make signoff
+passed, and the command's release run passed on the same build. The outline
+and the pins have not changed since the outline was fixed at RTL freeze.
 
 Views
 -----
@@ -57,7 +55,7 @@ Pins are placed in bit order, 0.288 um (six tracks) apart. Each is a 0.024 um
 wide rectangle reaching 0.084 um into the die from its edge. Positions are pin
 centres in um from the die's south-west corner, taken along the edge (y on the
 west and east edges, x on the north and south edges), as read from the database
-of R09 and unchanged in R16.
+of R09 and unchanged in R18.
 
 .. list-table::
    :header-rows: 1
@@ -171,8 +169,8 @@ through V9 cuts along their length, or runs its own M9 straps onto their north
 and south ends on the same pitch and offsets. The straps stop 2.12 um inside
 the die edge, and the block has no shape on Pad.
 
-The sign-off IR check of R16 fed each net at every M9 strap held at the supply,
-at TT (0.7 V) on the workload's power of 43.38 mW, about 26.4 mW of it in the
+The sign-off IR check of R18 fed each net at every M9 strap held at the supply,
+at TT (0.7 V) on the workload's power of 43.35 mW, about 26.4 mW of it in the
 SRAMs. The limit is 3% per rail for both levels together, which leaves the
 parent's grid the rest.
 
@@ -180,7 +178,7 @@ parent's grid the rest.
    :header-rows: 1
 
    * - rail
-     - block's static drop (R16)
+     - block's static drop (R18)
      - limit
      - left for the parent's grid
    * - VDD
@@ -209,7 +207,7 @@ included, which gives core_clk about 68 ps of slew at the pin (R13 on R09). A
 slower edge lengthens the insertion delay.
 
 The trees were measured with the project's clock report on the final database
-of R16 with its extracted parasitics and 5% OCV. Arrivals are taken midway
+of R18 with its extracted parasitics and 5% OCV. Arrivals are taken midway
 between the early and late arrival of the rising edge. Skew is the spread of
 those arrivals, and OCV skew is the latest late arrival less the earliest early
 one. Port registers are counted by the clock report and by the sign-off
@@ -230,42 +228,42 @@ in ps.
      - 182
      - 182
    * - insertion min / mean / max
-     - 262.3 / 307.2 / 365.3
-     - 155.8 / 184.3 / 220.2
-     - 142.2 / 145.0 / 148.2
-     - 81.3 / 84.0 / 87.0
+     - 261.3 / 305.5 / 365.6
+     - 155.2 / 183.7 / 220.6
+     - 142.3 / 145.1 / 148.4
+     - 81.0 / 84.0 / 87.0
    * - skew
-     - 103.0
-     - 64.4
+     - 104.3
+     - 65.4
      - 6.0
-     - 5.6
+     - 6.0
    * - 2nd to 98th percentile
-     - 36.3
-     - 23.0
+     - 36.6
+     - 23.5
      - 5.5
-     - 5.1
+     - 5.4
    * - OCV skew
-     - 147.2
-     - 89.3
-     - 29.3
-     - 18.0
+     - 148.5
+     - 90.4
+     - 29.4
+     - 18.3
    * - SRAM clock pins
-     - 275.7 to 327.2
-     - 164.1 to 198.8
+     - 276.1 to 327.1
+     - 164.4 to 198.5
      - none
      - none
    * - port registers, furthest from the mean (clock report, sign-off)
-     - 13.8, 21.3
-     - 13.1, 15.3
-     - 2.8, 2.8
+     - 16.2, 25.6
+     - 14.5, 18.1
+     - 2.7, 2.7
      - 3.0, 3.0
    * - worst register clock pin slew
-     - 61.7
-     - 50.6
-     - 20.8
-     - 13.5
+     - 56.8
+     - 52.9
+     - 20.9
+     - 13.3
 
-R16's database holds 6,458 hold buffers. 5,381 of them lie on paths to core_clk
+R18's database holds 6,482 hold buffers. 5,405 of them lie on paths to core_clk
 registers and 70 on paths to ring_clk registers, and 1,007 end at a port or in
 logic.
 
@@ -318,9 +316,9 @@ is the one nearest that corner's mean.
 The timing models carry this reference, counted from the block's clock pin
 (after the driver that the SDC names), as the rising max_clock_tree_path (late)
 and min_clock_tree_path (early) of each clock pin. The table gives the
-registers that the sign-off command chose in R16 (the same in both modes) and
-the reference insertion in R16's func models, with the 5% derates. The shift
-models read within 8.1 ps of these.
+registers that the sign-off command chose in R18 (the same in both modes) and
+the reference insertion in R18's func models, with the 5% derates. The shift
+models read within 3.3 ps of these.
 
 .. list-table::
    :header-rows: 1
@@ -329,25 +327,24 @@ models read within 8.1 ps of these.
      - reference register
      - early, late insertion (ps)
    * - core_clk, SS
-     - u_context.g_stream[10].recip_q[11]
-     - 273.4, 317.9
+     - u_front.g_lane[4].u_lane.gradient_y_q[6]
+     - 274.1, 313.9
    * - core_clk, FF
-     - u_front.g_lane[6].u_lane.gradient_y_q[9]
-     - 167.2, 189.6
+     - u_front.g_lane[1].u_lane.high_term_q[6]
+     - 165.4, 190.2
    * - ring_clk, SS
-     - ring_out_data[36]_reg
-     - 124.3, 143.4
+     - u_ring.held_addr_q[5]
+     - 123.4, 144.5
    * - ring_clk, FF
-     - u_ring.held_wdata_q[24]
-     - 72.6, 83.8
+     - u_ring.held_wdata_q[22]
+     - 72.7, 83.9
 
 The models already hold the block's 5% derates, so the parent sets a derate of
 1.0 on the block's cell. With the parent's own derate on it, clock-to-output is
 derated twice, which is pessimistic. Against flat timing of the same database
-the models agreed within 5 ps in every port group, at SS and FF and in both
-modes, and where they differed they read at most 4.8 ps better than flat
-timing, from the lumped clock pin load. This was measured on R09's database and
-models (R13), and R16's models have not been compared.
+(R18) the models agreed within 2.3 ps in every port group, at SS and FF and in
+both modes. Where they differed they read more slack than flat timing, never
+less, so the parent should keep 2.5 ps of margin at the block's pins.
 
 The SDC
 drives every input from BUFx2_ASAP7_75t_R and loads pix_tready with 2 fF, the
@@ -401,14 +398,14 @@ high and both clocks run at 100 MHz. scan_enable is also the test enable of
 every clock gate, and test_mode hands both resets to the tester.
 
 Full scan has eight chains, stitched by placement from west to east. Each chain
-stays on one clock. Lengths are those of the scan stage's order in R16.
+stays on one clock. Lengths are those of the scan stage's order in R18.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each (R16)
+     - flops each (R18)
    * - 0, 2, 4, 6
      - core_clk
      - 1,256
@@ -428,7 +425,7 @@ Every scan flop is an SDFH cell with only the inverting output QN, which drives
 the next SI with no inverter between. A bit flips at every stage, so a pattern
 leaves the chains of 1,256 flops unchanged and chains 1, 3, 5 and 7 inverted.
 The shift simulation passed through all 8,964 flops on the final database of
-R16. Shift mode met setup by 733 ps at SS and hold by 1.0 ps at FF in R16.
+R18. Shift mode met setup by 731 ps at SS and hold by 0.5 ps at FF in R18.
 
 Ring registers
 --------------
@@ -459,9 +456,6 @@ Estimates and checks not run
   flat or in a timing model, is an estimate.
 * SRAM power is the specification's (2.0 mW per 256x128, 0.9 mW per 128x64,
   0.7 mW per 256x32), so the power and the static IR drop are estimates.
-* The timing models were compared with flat timing only on R09 (run R13, within
-  5 ps). R16's models have not been compared, so until they are, hold at the
-  pins is judged on the flat netlist with its parasitics.
 * Nothing checked the block inside the parent: no placement, pin access, grid
   connection, IR drop or timing at the subsystem level.
 * There are no multi-corner SRAM models, no crosstalk analysis, no dynamic IR
@@ -469,6 +463,7 @@ Estimates and checks not run
 * DRC ran on 48 of the die's 240 windows. LVS traces metal to cell pins without
   device extraction. The kit's SRAMs have no layout, so the GDS holds them as
   empty cells.
-* The clock report at SS finds one register clock pin at 61.7 ps against the
-  project's 60 ps target, and the release run of the sign-off command has not
-  been made.
+* Setup at SS (+8.4 ps) and hold at FF (+0.5 ps) pass with little margin
+  inside the block, so a top that reads the block flat should expect hold
+  inside the block to need the few ps that flat timing across a hierarchy can
+  cost.

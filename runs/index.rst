@@ -226,3 +226,15 @@ Liberty are estimates.
      - as R16
      - as R16
      - r17_clock_drivers.rst
+   * - R18
+     - ee9a890 (clean clone, make signoff); release 1.0
+     - 12
+     - SIGNOFF PASS and every own check; release run of the command passes
+     - +8.4
+     - 0
+     - +0.5 (FF, both modes)
+     - 0
+     - 0 (22,111 in rules that stock blocks also break, 48 of 240 windows)
+     - 48,800 placed; 56,852 routed
+     - 56.07%
+     - r18_release.rst

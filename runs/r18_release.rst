@@ -29,7 +29,7 @@ Flow
    * - global route (fresh route after repairs)
      - +14.4 ps
      - +6.1 ps
-     - no overflow; 1,928 hold buffers
+     - no overflow; 2,763 hold buffers
    * - detailed route (6_final, extracted)
      - +8.4 ps
      - +0.5 ps
@@ -104,19 +104,22 @@ Clock report figures against R16:
    * - core_clk port registers from the mean at SS
      - 21.3 ps
      - 16.2 ps (own report), 25.6 ps (the command's port skew)
-   * - hold buffers (tree stage, global route)
-     - 3,753 and 2,705
-     - 3,719 and 1,928
+   * - hold buffers (tree stage, global route; final)
+     - 3,753 and 2,705; 6,458
+     - 3,719 and 2,763; 6,482
    * - setup at SS, hold at FF (extracted)
      - +24.4 ps, +1.0 ps
      - +8.4 ps, +0.5 ps
 
 The stronger drivers cleared the gated branch's leaf slew. Setup lost 16 ps
-against R16 with the same placement inputs. The tree stage's 9 upsized
-buffers change the clock arrivals by a few ps, and the repairs at the tree
-stage and global route then took other paths (global route read +14.4 ps
-against R16's +19.2). The lost setup is within the 2% band that the sign-off
-record allows (17.8 ps), and runs/signoff.csv now holds R18's figures.
+against R16 with the same placement inputs. The tree stage's 9 upsized buffers
+change the clock arrivals by a few ps, and the repairs at the tree stage and
+global route then took other paths (global route read +14.4 ps against R16's
++19.2). Hold buffers are counted on the databases (cells named hold and a
+number): the resizer's own message at global route reported 1,928 insertions
+where 4_cts.odb holds 3,719 and 5_1_groute.odb 6,482. The lost setup is within
+the 2% band that the sign-off record allows (17.8 ps), and runs/signoff.csv now
+holds R18's figures.
 
 Timing models against flat timing
 ---------------------------------
@@ -154,7 +157,24 @@ Every group agrees within 2.3 ps, and the model is never pessimistic, so a top
 should keep 2.5 ps of margin at the block's ports. The comparison leaves out
 the SRAM derates and the crossing bounds, which no port reaches.
 
-Not run in this record: ``signoff run --release``, which needs the pending row
-removed and follows below once run.
+Release run
+-----------
+
+Commit 91344df removes the clock_report row, so nothing is pending, and
+records R18's figures in runs/signoff.csv. It changes no input of the flow.
+In the R18 clone, checked out at 91344df with R18's build in place,
+``signoff run signoff/inquiline_aq.toml --release -j 8 --out
+build/signoff_release`` gave (report.json: release true, nothing left unrun):
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS inquiline_aq: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+Every other check and figure equals the run above. Release 1.0 is therefore
+ee9a890 as built by R18, with the release bars met at 91344df.
+
+Not run: the DRC deck on windows other than the 48 that the command draws,
+and a second ``make signoff`` of the release commit.
 
 .. image:: r18_routed.png

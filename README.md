@@ -9,51 +9,53 @@ records leave on a 32-bit AXI4-Stream. A register ring programs a context for ea
 of sixteen streams. It is one flat block on ASAP7 with six SRAMs, to be closed at
 1.125 GHz.
 
-![Routed layout of run R16](runs/r16_routed.png)
+![Routed layout of run R18](runs/r18_routed.png)
 
-**Status: the sign-off command passes; not yet released.** One `make signoff`
-from a clean checkout of ef2d67b (run R16) gave `SIGNOFF PASS` with all 29
-applicable checks passing: setup and hold in func and shift at SS, TT and FF,
-slew, capacitance, clocks, DRC, LVS, IR drop, power, equivalence, the RTL
-comparison, gate-level simulation, crossings, coverage and mutants. Of the
-project's own checks, the clock report missed its own target by 1.7 ps at SS
-on one register clock pin (61.7 ps against 60 ps, where the command's clocks
-check reads 52.9 ps at TT against its 60 ps), so `make signoff` failed and
-release 1.0 waits for a run in which every own check passes. The RTL is frozen
-with the outline; one change after the freeze is described in doc/plan.rst.
+**Status: release 1.0, signed off.** One `make signoff` from a clean checkout
+of ee9a890 (run R18) gave `SIGNOFF PASS` with all 29 applicable checks passing
+(setup and hold in func and shift at SS, TT and FF, slew, capacitance, clocks,
+DRC, LVS, IR drop, power, equivalence, the RTL comparison, gate-level
+simulation, crossings, coverage, mutants and faults), and every own check of
+make signoff passed. Commit 91344df records that run and empties the pending
+list, and `signoff run signoff/inquiline_aq.toml --release` passed on R18's
+build at that commit (`SIGNOFF PASS inquiline_aq: 30 passed`, the record check
+included). The release's hand-off views are those of R18 (`make views`), and
+doc/integration.rst gives their figures. The RTL is frozen with the outline; one change after the
+freeze is described in doc/plan.rst.
 
 ## Targets and measured results
 
-Every figure is from run R16 (ef2d67b, `make signoff` from a clean clone)
+Every figure is from run R18 (ee9a890, `make signoff` from a clean clone)
 unless the row names another run; runs/index.rst has every run. SRAM timing
 and power rest on typical-only views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup +24.4 ps at SS; +176 ps at TT, +238 ps at FF | R16 (ef2d67b) |
-| hold, uncertainty 8 ps | clean at SS and FF | +1.0 ps at FF in func and shift | R16 (ef2d67b) |
-| ring clock | 5 ns | met | R16 (ef2d67b) |
-| scan shift at 100 MHz | clean | setup +733 ps at SS, hold +1.0 ps at FF | R16 (ef2d67b) |
-| port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port registers within 21.3 ps of the mean arrival at SS (at most 44.4 ps) | R16 (ef2d67b) |
-| cells as placed | about 48,000 | 48,800 before the clock tree (12 candidate lanes); 56,822 routed | R16 (ef2d67b) |
-| utilization | 56% | 56.07% | R16 (ef2d67b) |
-| outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R16 (ef2d67b) |
-| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers | R16 (ef2d67b) |
-| slew, capacitance | Liberty's limits | met | R16 (ef2d67b) |
-| clock pin slew | the clocks check's 60 ps at TT; the project's 60 ps at SS | 52.9 ps at TT; 61.7 ps at SS on one pin (own target missed), 50.6 ps at FF | R16 (ef2d67b) |
-| core_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 262 to 365 ps, mean 307 ps, 36 ps from 2nd to 98th percentile; FF 156 to 220 ps, mean 184 ps | R16 (ef2d67b) |
-| DRC | no class of error beyond a stock block's | 0 outside the rules that stock blocks break (48 of 240 windows; a second draw on R15 also 0) | R16 (ef2d67b), R15 (edd9310) |
-| LVS | clean | pass (metal traced to cell pins) | R16 (ef2d67b) |
-| SLVT share | at most 35% | 1.4% (819 of 56,822 cells) | R16 (ef2d67b) |
-| static IR drop | at most 3% per rail | VDD 1.29%, VSS 0.74%, fed over the M9 straps (estimate) | R16 (ef2d67b) |
-| power | (no limit) | 43.38 mW at TT on the workload, 26.4 mW of it in the SRAMs (estimate) | R16 (ef2d67b) |
-| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R16 (ef2d67b) |
-| decision latency | at most 900 cycles | 570 | R16 (ef2d67b) |
-| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.8% lines, 99.7% branches; 30/30 and 19/20 mutants | R16 (ef2d67b) |
-| slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R16 (ef2d67b) |
-| scan chains | 8, flushed | 8,964 flops pass the shift simulation on the final database | R16 (ef2d67b) |
-| four-state reset check | no control output unknown | 708 samples, none unknown | R16 (ef2d67b) |
-| timing models against flat timing | agree | within 5 ps in every port group, SS and FF, both modes | R13 (views.tcl of 80e3443 on R09's database, 4769d70) |
+| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup +8.4 ps at SS; +177 ps at TT, +234 ps at FF | R18 (ee9a890) |
+| hold, uncertainty 8 ps | clean at SS and FF | +0.5 ps at FF in func and shift | R18 (ee9a890) |
+| ring clock | 5 ns | met | R18 (ee9a890) |
+| scan shift at 100 MHz | clean | setup +731 ps at SS, hold +0.5 ps at FF | R18 (ee9a890) |
+| port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port registers within 25.6 ps of the mean arrival at SS (at most 44.4 ps) | R18 (ee9a890) |
+| cells as placed | about 48,000 | 48,800 before the clock tree (12 candidate lanes); 56,852 routed | R18 (ee9a890) |
+| utilization | 56% | 56.07% | R18 (ee9a890) |
+| outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R18 (ee9a890) |
+| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers | R18 (ee9a890) |
+| slew, capacitance | Liberty's limits | met | R18 (ee9a890) |
+| clock pin slew | the clocks check's 60 ps at TT; the project's 60 ps at SS and FF | 53.2 ps at TT; 56.8 ps at SS, 52.9 ps at FF | R18 (ee9a890) |
+| core_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 261 to 366 ps, mean 306 ps, 36.6 ps from 2nd to 98th percentile, port registers within 16.2 ps; FF 155 to 221 ps, mean 184 ps | R18 (ee9a890) |
+| ring_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 142 to 148 ps; FF 81 to 87 ps | R18 (ee9a890) |
+| DRC | no class of error beyond a stock block's | 0 outside the rules that stock blocks break (48 of 240 windows; a second draw on R15 also 0) | R18 (ee9a890), R15 (edd9310) |
+| LVS | clean | pass (metal traced to cell pins) | R18 (ee9a890) |
+| SLVT share | at most 35% | 1.5% (865 of 56,852 cells) | R18 (ee9a890) |
+| static IR drop | at most 3% per rail | VDD 1.29%, VSS 0.74%, fed over the M9 straps (estimate) | R18 (ee9a890) |
+| power | (no limit) | 43.35 mW at TT on the workload, 26.4 mW of it in the SRAMs (estimate) | R18 (ee9a890) |
+| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R18 (ee9a890) |
+| decision latency | at most 900 cycles | 570 | R18 (ee9a890) |
+| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.8% lines, 99.7% branches; 30/30 and 19/20 mutants | R18 (ee9a890) |
+| slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R18 (ee9a890) |
+| scan chains | 8, flushed | 8,964 flops pass the shift simulation on the final database | R18 (ee9a890) |
+| four-state reset check | no control output unknown | 708 samples, none unknown | R18 (ee9a890) |
+| timing models against flat timing | agree | within 2.3 ps in every port group, SS and FF, both modes; the models never read less slack than flat timing | R18 (ee9a890) |
 
 ## Using it
 
@@ -87,22 +89,15 @@ their inputs changes.
 
 ## Open items
 
-- The clock report at SS finds one register clock pin at 61.7 ps against the
-  project's own 60 ps (signoff/pending, row clock_report). It lies on a leaf of
-  a candidate lane's gated pipe branch, whose upper levels are driven over
-  longer wires than the free tree's. The command's clocks check passes at TT
-  (52.9 ps). A step that gives tree buffers with slow loads a stronger master
-  is committed after R16 and has been tried through global route only (R17,
-  57.1 ps on that pin on the placement estimate).
-- Release 1.0 waits for one `make signoff` in which every own check passes;
-  `signoff run --release` was therefore not run.
 - The ECO stage repairs only what fails on the extracted database and changes
-  nothing on a passing one (R15, R16). When it does act, it routes every signal
-  net again: an incremental detailed route stopped on a pin without an access
-  point (DRT-1231) on an untouched net (R14), and the router flags markers in
-  its own wiring once read back.
-- Hold repair at global route (12 ps margin) adds about 2,700 buffers on top of
-  3,750 at the clock tree; 6,458 hold buffers stand in the final database.
+  nothing on a passing one (R15, R16, R18). When it does act, it routes every
+  signal net again: an incremental detailed route stopped on a pin without an
+  access point (DRT-1231) on an untouched net (R14), and the router flags
+  markers in its own wiring once read back.
+- Hold repair at global route (12 ps margin) adds about 2,760 buffers on top of
+  3,720 at the clock tree; 6,482 hold buffers stand in R18's final database.
+- Setup at SS (+8.4 ps) and hold at FF (+0.5 ps) pass with little margin. The
+  worst hold path is a pixel queue entry into a port register's scan input.
 - RTL comparison: 11 of 27,702 compare points rest on 20,000 random cycles
   rather than a proof (block-sum beat sums).
 - DRC ran on 48 of the die's 240 windows, as the command draws them.
