@@ -89,6 +89,17 @@ assertion ``frame_end_when_idle`` in the offset search checks in every bench run
 that a frame end finds the search in IDLE. With its condition inverted, every
 bench run failed on it, so the bench does evaluate it.
 
+The bench's SRAM models (tb/sram) overwrite on a write and return the old word
+on a read during a write. They are stricter than a macro on one point: rd_out
+holds the word read only in the cycle after the access and reads inverted in
+every later cycle, so logic that captures read data late fails the bench. With
+models that held rd_out, two seed 1 mutants in the line buffer survived (the
+read-done enable stuck at 1 and an inverted SRAM clock); both now fail the
+both_resets runs. A scratch change that made the block sums take bank read data
+one cycle late failed all twelve runs with these models and only six with the
+holding ones. Every bench run, gate-level simulation, coverage and the
+four-state check pass with them.
+
 Mutants were drawn three times (the default draw and seeds 1 and 2):
 
 .. list-table::
@@ -101,7 +112,7 @@ Mutants were drawn three times (the default draw and seeds 1 and 2):
      - 30 of 30
      - 19 of 20
    * - seed 1
-     - 27 of 30
+     - 29 of 30
      - 19 of 20
    * - seed 2
      - 30 of 30
@@ -114,11 +125,6 @@ The survivors, and why no test catches them:
   the inverted value reads the same. No input can show the change.
 * budget_q loaded at search steps 0 and 1: it is read only after step 2.
 * one empty item after reset with its block and end flags at 0.
-* two early or repeated SRAM captures in the block sums: each slot writes the word
-  it has just read, and our SRAM models hold rd_out between reads, so the repeated
-  capture returns the same word. This is a weakness of the test, because a real
-  SRAM need not hold its output. The block sums are meant to capture read data only
-  in the cycle after the read, but no run shows that they do.
 * core logic held on the raw reset (seed 2): pix_tready still rises no earlier than
   the interface note allows, and the record stream can stop one edge earlier, which
   the note does not forbid.

@@ -101,8 +101,11 @@ their inputs changes.
 - RTL comparison: 11 of 27,702 compare points rest on 20,000 random cycles
   rather than a proof (block-sum beat sums).
 - DRC ran on 48 of the die's 240 windows, as the command draws them.
-- Mutant survivors and their reasons are listed in doc/verification.rst; one of
-  them (two repeated SRAM captures) is a weakness of the test.
+- Mutant survivors and their reasons are listed in doc/verification.rst. The
+  bench's SRAM models were made stricter after R18 (read data valid only in
+  the cycle after an access), which catches two line-buffer mutants that
+  survived before. Bench, gate-level simulation, mutants and coverage were
+  run again with them on R18's netlists; the release figures are R18's.
 - The locked cell figure (96,000) is a ceiling at twice the estimate, since
   synthesis settings alone move the count by about half. The specification's
   "about 48,000" is held by the project's own floorplan check on cells as placed
