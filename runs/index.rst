@@ -238,3 +238,15 @@ Liberty are estimates.
      - 48,800 placed; 56,852 routed
      - 56.07%
      - r18_release.rst
+   * - R19
+     - bac6760 (study; R14's script with a retry after DRT-1231, on R08's 6_final)
+     - 12
+     - ECO detailed routing, stopped by DRT-1231 in iteration 2 on another untouched net
+     - +16.0 (edits, estimated on changed nets)
+     - 0
+     - +3.4 (FF)
+     - 0
+     - 977 router markers in iteration 0, 820 in iteration 1
+     - as R08
+     - as R08
+     - r19_eco_retry.rst

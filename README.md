@@ -91,9 +91,12 @@ their inputs changes.
 
 - The ECO stage repairs only what fails on the extracted database and changes
   nothing on a passing one (R15, R16, R18). When it does act, it routes every
-  signal net again: an incremental detailed route stopped on a pin without an
-  access point (DRT-1231) on an untouched net (R14), and the router flags
-  markers in its own wiring once read back.
+  signal net again. Three attempts at an incremental route failed the same
+  way (the last two are R14 and R19): the router finds 816 metal spacing
+  markers on M1 and M2 in its own wiring once read back, cannot clear them,
+  rips up untouched nets around them, and stops on a pin without an access
+  point (DRT-1231). Taking that net's wires off too only moved the stop to
+  another net (R19).
 - Hold repair at global route (12 ps margin) adds about 2,760 buffers on top of
   3,720 at the clock tree; 6,482 hold buffers stand in R18's final database.
 - Setup at SS (+8.4 ps) and hold at FF (+0.5 ps) pass with little margin. The
