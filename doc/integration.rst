@@ -17,8 +17,10 @@ Views
 
 ``make views`` writes the views into ``build/inquiline_aq/views/`` from the ECO
 stage's database, which is the one that sign-off judges. ``views/manifest.txt``
-names the run and commit of each file. Views belong together only when every
-line of the manifest names the same run.
+names the run and commit of each file. The run is the RUN variable of make's
+command line. R18 was started without it, so the release views' manifest gives
+``-`` as the run and ee9a890 as the commit on every line. Views belong together
+only when every line of the manifest names the same run and commit.
 
 .. list-table::
    :header-rows: 1

@@ -72,7 +72,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make place` | synthesis, floorplan, power grid, scan, slices, global placement |
 | `make groute` | clock tree, then global routing with repairs (5_1_groute.odb) |
 | `make signoff` | the full flow from a clean checkout through detailed routing, the ECO stage and GDS, the hand-off views, then `signoff run` with every check and the project's own checks (floorplan and cells as placed, SLVT share, slices on the routed database, scan shift and clock report on the final database, four-state reset check) |
-| `make views` | hand-off views: abstract, timing models per mode (func, shift) and corner (SS, FF), netlist, SPEF, GDS, SDC, manifest |
+| `make views` | hand-off views: abstract, timing models per mode (func, shift) and corner (SS, FF), netlist, SPEF, GDS, SDC, manifest (`RUN=name` puts the run's name in it) |
 | `make clock-report` | clock arrivals, skew, branch offsets, tree slew and buffer counts at SS and FF |
 
 `build/` holds every output and is not committed. Stages rerun when the content of
