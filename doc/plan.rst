@@ -342,8 +342,10 @@ clock gate whose registers arrive more than about 20 ps ahead of the mean gets
 a BUFx12 ahead of its clock pin for every 20 ps. A tree BUFx12 whose loads see
 more than 50 ps of slew on the placement estimate becomes a BUFx16f, since the
 extraction reads up to 10 ps more on long leaf wires. Each SRAM clock pin is taken
-off before the tree is built and joined afterwards to the nearest leaf net of
-the free core_clk tree, so the SRAMs are clocked with their registers.
+off before the tree is built. Afterwards it gets a BUFx12 of its own, driven
+from the net that feeds the nearest leaf buffer of the free core_clk tree, so
+the SRAMs are clocked with their registers and no leaf wire carries an SRAM
+pin.
 
 The trees are built to two targets, which scripts/clock_report.tcl measures on
 the final database at SS and FF:

@@ -77,7 +77,7 @@ Coverage and mutants
 --------------------
 
 Coverage of the RTL after the change made after the freeze (see the plan's RTL
-freeze section) is 99.8% of lines and 99.7% of branches (run R16). One arm is
+freeze section) is 99.8% of lines and 99.7% of branches (runs R16 and R18). One arm is
 not reached, in the offset search:
 
 * The default arm of the state case. state_q is reset to IDLE and every arm moves
