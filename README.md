@@ -1,13 +1,13 @@
 # Inquiline-AQ
 
 Inquiline-AQ is the adaptive quantization engine of the video transcoding SoC. It
-takes luma frames on an 80-bit AXI4-Stream (eight 10-bit samples a beat), forms the
-Sobel edge energy and the variance of every 16x16 block, turns each block's activity
-into a 9-bit log value, and after each frame searches a histogram of those values
-for the QP offset that keeps the frame within its QP budget. Block and decision
-records leave on a 32-bit AXI4-Stream. A register ring programs a context for each
-of sixteen streams. It is one flat block on ASAP7 with six SRAMs, to be closed at
-1.125 GHz.
+takes luma frames on an 80-bit AXI4-Stream (eight 10-bit samples a beat), forms
+the Sobel edge energy and the variance of every 16x16 block, turns each block's
+activity into a 9-bit log value, and after each frame searches a histogram of
+those values for the QP offset that keeps the frame within its QP budget. Block
+and decision records leave on a 32-bit AXI4-Stream. A register ring programs a
+context for each of sixteen streams. It is one flat block on ASAP7 with six SRAMs,
+closed at 1.125 GHz.
 
 ![Routed layout of run R18](runs/r18_routed.png)
 
@@ -20,8 +20,10 @@ make signoff passed. Commit 91344df records that run and empties the pending
 list, and `signoff run signoff/inquiline_aq.toml --release` passed on R18's
 build at that commit (`SIGNOFF PASS inquiline_aq: 30 passed`, the record check
 included). The release's hand-off views are those of R18 (`make views`), and
-doc/integration.rst gives their figures. The RTL is frozen with the outline; one change after the
-freeze is described in doc/plan.rst.
+doc/integration.rst gives their figures. The RTL is frozen with the outline;
+one change after the freeze is described in doc/plan.rst. Commits after 91344df
+change the bench's SRAM models, run records and documents, and nothing that the
+layout flow reads.
 
 ## Targets and measured results
 
