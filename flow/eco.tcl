@@ -151,13 +151,8 @@ foreach net [$block getNets] {
 puts "eco: [dict size $moved] cells new, moved or resized, [llength $changed] nets to route again"
 
 # ROUTING
-# The changed nets lose their wires and get new guides from the incremental
-# global route. With only those nets to route, the detailed router still took
-# 15 minutes an iteration over the whole block, fell only from 1,116 to 827
-# violations in the second, and then stopped on a pin without an access point
-# (DRT-1231) on a net that the repairs had not touched. So once anything has
-# changed, every signal wire is taken off and the block is routed again along
-# the guides, which are kept.
+# Only the changed nets lose their wires, and they get new guides from the
+# incremental global route. Every other wire, clock wires included, is kept.
 foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -166,16 +161,25 @@ foreach net $changed {
 }
 global_route -end_incremental -congestion_report_file $report_dir/6_eco_congestion.rpt
 if {[llength $changed]} {
-  # Clock nets keep their wires unless they changed: rerouted in R09, one
-  # leaf's slew rose from 58.0 to 60.4 ps at TT, over the clocks check's 60 ps.
+  # The tree's nets lose their non-default rule first. Read back with it, their
+  # pin access shapes break its double spacing beside the rails (816 markers
+  # on M1 and M2 in R19) that no iteration can clear, and the router ripped up
+  # untouched nets around them until it stopped on a pin without an access
+  # point (DRT-1231). The wires keep their shapes, and the sign-off DRC holds
+  # them to the LEF's spacing either way.
+  set rule_nets 0
   foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ne "CLOCK" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr rule_nets
     }
   }
+  puts "eco: non-default rule taken off $rule_nets nets"
+  set started [clock seconds]
   tee -file $report_dir/6_eco_detail.rpt [list detailed_route \
     -output_drc $report_dir/6_eco_drc.rpt \
     -verbose 1]
+  puts "eco: detailed route [expr {([clock seconds] - $started) / 60}] minutes"
   if {[check_antennas -report_file $report_dir/6_eco_antennas.rpt]} {
     error "antenna violations remain after detailed routing"
   }

@@ -239,14 +239,14 @@ Liberty are estimates.
      - 56.07%
      - r18_release.rst
    * - R19
-     - bac6760 (study; R14's script with a retry after DRT-1231, on R08's 6_final)
+     - 642a190 (study on R08's 6_final; R14's edits, routing of flow/eco.tcl after this run)
      - 12
-     - ECO detailed routing, stopped by DRT-1231 in iteration 2 on another untouched net
-     - +16.0 (edits, estimated on changed nets)
+     - incremental ECO routed clean once the clock nets' non-default rule came off (earlier attempts stopped by DRT-1231)
+     - +16.0 (extracted after the edits)
      - 0
-     - +3.4 (FF)
+     - +2.0 (FF)
      - 0
-     - 977 router markers in iteration 0, 820 in iteration 1
-     - as R08
+     - 0 router markers (iteration 0 141, against 977 with the rule)
+     - as R08, 15 buffers added
      - as R08
      - r19_eco_retry.rst

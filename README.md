@@ -22,8 +22,9 @@ build at that commit (`SIGNOFF PASS inquiline_aq: 30 passed`, the record check
 included). The release's hand-off views are those of R18 (`make views`), and
 doc/integration.rst gives their figures. The RTL is frozen with the outline;
 one change after the freeze is described in doc/plan.rst. Commits after 91344df
-change the bench's SRAM models, run records and documents, and nothing that the
-layout flow reads.
+change the bench's SRAM models, run records, documents and the routing of the
+ECO stage (flow/eco.tcl), which acts only on a database that fails and changes
+nothing on R18's (R19).
 
 ## Targets and measured results
 
@@ -92,13 +93,15 @@ their inputs changes.
 ## Open items
 
 - The ECO stage repairs only what fails on the extracted database and changes
-  nothing on a passing one (R15, R16, R18). When it does act, it routes every
-  signal net again. Three attempts at an incremental route failed the same
-  way (the last two are R14 and R19): the router finds 816 metal spacing
-  markers on M1 and M2 in its own wiring once read back, cannot clear them,
-  rips up untouched nets around them, and stops on a pin without an access
-  point (DRT-1231). Taking that net's wires off too only moved the stop to
-  another net (R19).
+  nothing on a passing one (R15, R16, R18). Since R19 it routes only the nets
+  that its repairs changed: the incremental route had stopped on pins without
+  an access point (DRT-1231) because the router judged the clock trees'
+  read-back wiring by their non-default rule, and the stage now takes that
+  rule off first. On R08's failing database it changed 82 cells and routed
+  them in 15 minutes with every other wire kept, but its repairs still work on
+  placement estimates and left setup at -9.1 ps; explicit edits on the
+  extracted parasitics reached +16.0 ps there (R19) and are not yet in the
+  stage.
 - Hold repair at global route (12 ps margin) adds about 2,760 buffers on top of
   3,720 at the clock tree; 6,482 hold buffers stand in R18's final database.
 - Setup at SS (+8.4 ps) and hold at FF (+0.5 ps) pass with little margin. The
