@@ -239,7 +239,7 @@ Liberty are estimates.
      - 56.07%
      - r18_release.rst
    * - R19
-     - 642a190 (study on R08's 6_final; R14's edits, routing of flow/eco.tcl after this run)
+     - 642a190 (study on R08's 6_final with R14's edits); flow/eco.tcl of 0582f61 run on R08 and R18
      - 12
      - incremental ECO routed clean once the clock nets' non-default rule came off (earlier attempts stopped by DRT-1231)
      - +16.0 (extracted after the edits)
