@@ -92,6 +92,11 @@ their inputs changes.
 
 ## Open items
 
+Nothing stands in signoff/pending: on R18 no check of the sign-off command and
+no own check of make signoff fails. What remains open:
+
+- The release views' manifest gives commit ee9a890 but no run name, since RUN
+  was not set for R18 (doc/integration.rst, Views).
 - The ECO stage repairs only what fails on the extracted database and changes
   nothing on a passing one (R15, R16, R18). Since R19 it routes only the nets
   that its repairs changed: the incremental route had stopped on pins without
