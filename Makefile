@@ -20,7 +20,7 @@ FLOW_CONFIG := flow/config.tcl
 SDC := constraints/func.sdc
 
 .PHONY: all synth floorplan place cts groute route final gds eco signoff early bench check check-faults xcheck scan-shift scan-shift-fault ci ci-bench clean FORCE \
-  check-placed check-final check-slices-routed scan-shift-final clock-report views run-name
+  check-placed check-final check-slices-routed scan-shift-final clock-report check-faults-routed views run-name
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -85,7 +85,7 @@ floorplan: $(BUILD)/2_2_pdn.odb
 # PLACEMENT
 $(STAMPS)/scan.hash: $(BUILD)/2_2_pdn.odb $(FLOW_CONFIG) flow/scan.tcl
 $(STAMPS)/slices.hash: $(BUILD)/2_3_scan.odb $(FLOW_CONFIG) flow/slices.tcl
-$(STAMPS)/place.hash: $(BUILD)/2_4_slices.odb $(FLOW_CONFIG) $(SDC) flow/place.tcl flow/scan.tcl
+$(STAMPS)/place.hash: $(BUILD)/2_4_slices.odb $(FLOW_CONFIG) $(SDC) flow/place.tcl flow/spares.tcl flow/scan.tcl
 
 $(BUILD)/2_3_scan.odb: $(STAMPS)/scan.hash | $(LIBS)
 	$(call run_stage,2_3_scan,$(OPENROAD) flow/scan.tcl)
@@ -99,7 +99,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.hash | $(LIBS)
 place: $(BUILD)/3_place.odb
 
 # CLOCK TREE
-$(STAMPS)/cts.hash: $(BUILD)/3_place.odb $(FLOW_CONFIG) $(SDC) flow/cts.tcl
+$(STAMPS)/cts.hash: $(BUILD)/3_place.odb $(FLOW_CONFIG) $(SDC) flow/cts.tcl flow/scan.tcl
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.hash | $(LIBS)
 	$(call run_stage,4_cts,$(OPENROAD) flow/cts.tcl)
@@ -175,11 +175,12 @@ views: $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEWS)/$(DESIGN)_func_fast.lib $(VIEWS
 # SIGN-OFF
 # The command's verdict and the project's own checks are all run, and the
 # target fails at the end if any of them failed. The SDC sets no clock-path
-# slew limit; the clock report holds register clock pins to 60 ps at SS and FF.
+# slew limit; the clock report holds every clock tree pin to 60 ps at SS and
+# FF in both modes.
 # The run's name goes into the views' manifest beside the commit, so a
 # sign-off run must be given one (make signoff RUN=R20).
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-placed check-final check-slices-routed scan-shift-final clock-report xcheck
+OWN_CHECKS := check-placed check-final check-slices-routed scan-shift-final clock-report check-faults-routed xcheck
 RUN ?=
 export RUN
 
@@ -205,10 +206,17 @@ check-slices-routed: $(BUILD)/6_eco.odb
 	$(call run_stage,check_slices_routed,env CHECK_DB=$(BUILD)/6_eco.odb $(OPENROAD) scripts/check_slices.tcl)
 
 # Clock arrivals, skew, branch offsets, tree slew and buffer counts, one
-# corner a session
+# mode and corner a session
 clock-report: $(BUILD)/6_eco.odb
-	$(call run_stage,clock_report_slow,env CORNER=slow $(OPENROAD) scripts/clock_report.tcl)
-	$(call run_stage,clock_report_fast,env CORNER=fast $(OPENROAD) scripts/clock_report.tcl)
+	$(call run_stage,clock_report_func_slow,env MODE=func CORNER=slow $(OPENROAD) scripts/clock_report.tcl)
+	$(call run_stage,clock_report_func_fast,env MODE=func CORNER=fast $(OPENROAD) scripts/clock_report.tcl)
+	$(call run_stage,clock_report_shift_slow,env MODE=shift CORNER=slow $(OPENROAD) scripts/clock_report.tcl)
+	$(call run_stage,clock_report_shift_fast,env MODE=shift CORNER=fast $(OPENROAD) scripts/clock_report.tcl)
+
+# The clock report's fault case needs the routed database, so it runs here and
+# not in CI
+check-faults-routed: $(BUILD)/3_place.odb $(BUILD)/6_eco.odb
+	$(call run_stage,check_faults_routed,env CLOCK_FAULTS=1 bash scripts/test_checks.sh)
 
 # The chains are stitched again at the clock tree stage, in the order that it
 # recorded

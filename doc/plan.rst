@@ -331,6 +331,94 @@ The grid is drawn as follows (flow/pdn.tcl):
 * Via stacks of four columns from each SRAM's M4 supply bars to the M9 straps
   above, so that the M7 landings stay within the deck's 0.64 um.
 
+Spare cells
+-----------
+
+A later functional change is to be made as a metal-only ECO, so the base
+layout carries spare cells. We size a set for a change of about 20 gates and 2
+registers, taking the kinds that synthesis uses most in this design:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of one set
+     - count
+     - use
+   * - INVx1, NAND2x1, NOR2x1, AND2x2, OR2x2, AOI21x1, OAI21x1, XNOR2x2
+     - 2 each
+     - gates
+   * - AO21x1, OA21x2, MAJx2, AOI22x1
+     - 1 each
+     - gates
+   * - BUFx4f
+     - 1
+     - a driver across a unit
+   * - SDFHx1
+     - 2
+     - registers, with scan
+   * - TIELOx1
+     - 1
+     - ties every input of the set
+
+That is 24 cells and 2.93 um2 a set (10.85 um of row). A set is placed for
+every unit region so that every register of the unit has a set of its own
+clock domain within 30 um, in Manhattan distance. A unit region is where the
+unit's registers and clock gates lie, found by the names that synthesis keeps
+on them (flow/config.tcl). flow/spares.tcl finds the sites after global
+placement: it merges the registers into 4 um bins, gives each region the free
+site that reaches most of its registers, and then adds the site that reaches
+most of the registers still uncovered until none is left. A site is free
+outside the SRAM halos (3 um) and off the slice and port registers, which are
+FIRM by then. The legalizer puts the set's cells in the gaps around its site,
+between the slice columns where it lies in a lane field, and they are FIRM
+from then on.
+
+On the placement of run R24 this gave 23 sets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit region
+     - sets
+   * - ingest (with the pixel port registers west of LB0)
+     - 5
+   * - edge lanes
+     - 2
+   * - block sums
+     - 2
+   * - activity and log
+     - 1
+   * - histogram
+     - 3
+   * - offset search and candidate lanes
+     - 6
+   * - records
+     - 1
+   * - context
+     - 2
+   * - ring stop (ring_clk)
+     - 1
+
+552 cells and 67.4 um2, 0.88% of the placed cell area, which puts the
+utilization at 56.39% against 56.08% without them. The outline is unchanged.
+
+A cell is named spare_<unit><set>_<master>_<n>, for example
+spare_search3_NAND2x1_2, and a set's tie net spare_<unit><set>_tie. Inputs
+are tied low and outputs left open. The gates, the buffer, the tie cell and
+the tie net are dont_touch, so no repair resizes, buffers or removes them.
+The flops are not: a dont_touch flop is left out by the tree builder, and a
+dont_touch SI takes no hold buffer ahead of it (RSZ-3006). They are held with
+the slice registers during setup repair and compared after every stage
+instead.
+
+The spare flops are clocked from their domain's pin before the tree is built,
+so each gets a leaf near its set and a later ECO changes no clock net. They
+are also on the scan chains. A spare flop that an ECO takes into the function
+is then already stitched, so the change touches only its D and its QN loads,
+and an unused one is tested by the shift like any other flop. The chains and
+their balance are kept by the stitch after the tree. The 44 core_clk spare
+flops add about six flops to each core chain, and chain 7 gets two.
+
 Clock trees
 -----------
 
@@ -342,7 +430,13 @@ longer than 60 um. Registers are clustered eight at a time within 20 um. A
 clock gate whose registers arrive more than about 20 ps ahead of the mean gets
 a BUFx12 ahead of its clock pin for every 20 ps. A tree BUFx12 whose loads see
 more than 50 ps of slew on the placement estimate becomes a BUFx16f, since the
-extraction reads up to 10 ps more on long leaf wires. Each SRAM clock pin is taken
+extraction reads up to 10 ps more on long leaf wires. Where a BUFx16f still
+leaves a load over 50 ps, the net is long rather than the driver weak (109 um
+to 13 loads behind one candidate lane's gate read 59.2 ps at a leaf buffer in
+run R22, with 36 ps at the driver). Its loads are then cut in two at the
+median of their longer spread, and the far half gets a copy of the buffer,
+driven from the same net, so the depth of the tree is unchanged. A clock gate
+whose loads see more than 50 ps becomes an ICGx2. Each SRAM clock pin is taken
 off before the tree is built. Afterwards it gets a BUFx12 of its own, driven
 from the net that feeds the nearest leaf buffer of the free core_clk tree, so
 the SRAMs are clocked with their registers and no leaf wire carries an SRAM
@@ -363,11 +457,13 @@ The repair may use HB4xp67, which gives about 34 ps at FF where a BUFx2 gives
 13 ps, so a path short by 25 ps takes one cell instead of two or three.
 
 The trees are built to two targets, which scripts/clock_report.tcl measures on
-the final database at SS and FF:
+the final database at SS and FF, one mode a session:
 
-* every register clock pin sees at most 60 ps of slew at SS, the limit that the
-  clocks check applies at TT, so TT keeps the difference between the corners
-  as margin;
+* every pin of the trees (tree buffers, clock gates, SRAM clock pins, register
+  clock pins and the spare flops among them) sees at most 60 ps of slew at SS
+  and FF in both modes. That is the limit that the clocks check applies to
+  register pins at TT, so TT keeps the difference between the corners as
+  margin;
 * the port registers arrive within 30 ps of the mean register arrival, since
   the port budgets count from that mean.
 

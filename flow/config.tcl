@@ -85,6 +85,31 @@ foreach tag $vt_tags {
   }
 }
 
+# SPARE CELLS
+# A set holds the gates of a change of about 20 gates and 2 registers, a
+# buffer that can drive across a unit, and one tie cell for every input.
+set spare_gates {
+  INVx1 2 NAND2x1 2 NOR2x1 2 AND2x2 2 OR2x2 2 AOI21x1 2 OAI21x1 2
+  AO21x1 1 OA21x2 1 XNOR2x2 2 MAJx2 1 AOI22x1 1 BUFx4f 1
+}
+set spare_flop SDFHx1
+set spare_flops 2
+set spare_tie TIELOx1
+
+# Synthesis flattens the design, so a unit region is found by the names that
+# the unit keeps on its registers and clock gates. Each region has its clock.
+set spare_units {
+  ingest {^u_front\.(u_ingest|u_line_buffer|u_[a-z]+_gate)\.} core_clk
+  edge_lanes {^u_front\.g_lane\[} core_clk
+  block_sums {^u_front\.u_block_sums\.} core_clk
+  activity {^u_back\.(u_activity|u_log)\.} core_clk
+  histogram {^u_back\.u_histogram\.} core_clk
+  search {^u_back\.u_search\.} core_clk
+  records {^u_back\.u_record_out\.} core_clk
+  context {^u_context\.} core_clk
+  ring_stop {^u_ring\.} ring_clk
+}
+
 # CONSTRAINTS
 set sdc_func constraints/func.sdc
 set sdc_shift constraints/shift.sdc

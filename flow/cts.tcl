@@ -184,6 +184,89 @@ foreach net [$block getNets] {
 puts "cts: $upsized clock buffers upsized to [$strong_buffer getName]"
 estimate_parasitics -placement
 
+# CLOCK NET SPLITS
+# A BUFx16f whose loads still see more than 50 ps drives a long net, such as
+# the 109 um, 13 loads behind one candidate lane's gate that read 59.2 ps at
+# a leaf buffer's input (run R22, extracted, SS). Its loads are cut in two at
+# the median of their longer spread, and the far half gets a copy of the
+# buffer at its centre, driven from the same net, so the tree keeps its
+# depth. A clock gate whose loads see more than 50 ps gets the next size up.
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      set pin [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+  }
+  return $worst
+}
+
+proc centre {iterms} {
+  set xs [lmap iterm $iterms {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $iterms {lindex [$iterm getAvgXY] 2}]
+  return [list [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+set splits 0
+set gates_upsized 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [worst_load_slew $net] <= 50.0} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set master [[$driver getMaster] getName]
+  if {[regsub {^ICGx1_} $master {ICGx2_} larger]} {
+    $driver swapMaster [[ord::get_db] findMaster $larger]
+    incr gates_upsized
+    continue
+  }
+  if {$master ne [$strong_buffer getName] || [llength $loads] < 2} {
+    continue
+  }
+  set xs [lmap iterm $loads {lindex [$iterm getAvgXY] 1}]
+  set ys [lmap iterm $loads {lindex [$iterm getAvgXY] 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -command [list apply {{axis a b} {
+    expr {[lindex [$a getAvgXY] $axis] - [lindex [$b getAvgXY] $axis]}
+  }} $axis] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far [lrange $sorted $half end]
+  incr splits
+  set copy [odb::dbInst_create $block $strong_buffer clkbuf_split_$splits]
+  set copy_net [odb::dbNet_create $block clknet_split_$splits]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $copy_net setNonDefaultRule [$net getNonDefaultRule]
+  }
+  [$copy findITerm A] connect [[$driver findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation {*}[centre $far]
+  $copy setPlacementStatus PLACED
+  $driver setLocation {*}[centre $near]
+  puts [format "cts: %s split, %d loads moved to %s" [$net getName] [llength $far] [$copy getName]]
+}
+puts "cts: $splits clock nets split, $gates_upsized clock gates upsized"
+estimate_parasitics -placement
+
 # CLOCK GATE BALANCE
 # The tree builder leaves the branches behind some clock gates up to 50 ps
 # ahead of the mean register arrival at the slow corner (the pixel queues,
@@ -269,14 +352,14 @@ set scan_step restitch
 source flow/scan.tcl
 estimate_parasitics -placement
 
-# SLICE REGISTERS
-# The slice columns are FIRM, which keeps them out of every move, but the
-# resizer would still give a register a wider master in place. They and the
-# nets that they drive are held as they are during setup repair, since behind
-# a held driver it strung 33 buffers in a row on one product bit. Hold repair
-# only adds buffers behind them, so it runs with them free. Place and width
-# are compared after legalization.
-set slice_pattern {^u_front\.g_lane\[[0-9]+\]\.u_lane\..*_q|^u_back\.u_search\.g_lane\[[0-9]+\]\.u_lane\.(product[01]?|accumulator)_q}
+# SLICE REGISTERS AND SPARE FLOPS
+# The slice columns and the spares are FIRM, which keeps them out of every
+# move, but the resizer would still give a register a wider master in place.
+# They and the nets that they drive are held as they are during setup repair,
+# since behind a held driver it strung 33 buffers in a row on one product bit.
+# Hold repair only adds buffers behind them, so it runs with them free. Place
+# and width are compared after legalization.
+set slice_pattern {^u_front\.g_lane\[[0-9]+\]\.u_lane\..*_q|^u_back\.u_search\.g_lane\[[0-9]+\]\.u_lane\.(product[01]?|accumulator)_q|^spare_[a-z_]+[0-9]+_SDFH}
 set slices {}
 set slice_nets {}
 foreach inst [$block getInsts] {
@@ -324,7 +407,7 @@ check_placement -verbose
 dict for {inst placed} $slices {
   set now [list [[$inst getMaster] getWidth] [$inst getOrient] {*}[$inst getLocation]]
   if {$now ne $placed} {
-    error "slice register [$inst getName] changed from $placed to $now"
+    error "held register [$inst getName] changed from $placed to $now"
   }
 }
 

@@ -49,14 +49,15 @@ if {[check_antennas -report_file $report_dir/5_route_antennas_global.rpt]} {
   check_placement -verbose
 }
 
-# SLICE REGISTERS
-# The slice columns are FIRM, which keeps them out of every move, but the
-# resizer would still give a register a wider master in place. They are held
-# as they are while drivers are resized, and freed for hold repair, which only
-# adds buffers behind them. Place and width are compared afterwards. The nets
-# that they drive are held during setup repair too, since behind a held driver
-# it strings long rows of buffers. Every other net may be buffered.
-set slice_pattern {^u_front\.g_lane\[[0-9]+\]\.u_lane\..*_q|^u_back\.u_search\.g_lane\[[0-9]+\]\.u_lane\.(product[01]?|accumulator)_q}
+# SLICE REGISTERS AND SPARE FLOPS
+# The slice columns and the spares are FIRM, which keeps them out of every
+# move, but the resizer would still give a register a wider master in place.
+# They are held as they are while drivers are resized, and freed for hold
+# repair, which only adds buffers behind them. Place and width are compared
+# afterwards. The nets that they drive are held during setup repair too, since
+# behind a held driver it strings long rows of buffers. Every other net may be
+# buffered.
+set slice_pattern {^u_front\.g_lane\[[0-9]+\]\.u_lane\..*_q|^u_back\.u_search\.g_lane\[[0-9]+\]\.u_lane\.(product[01]?|accumulator)_q|^spare_[a-z_]+[0-9]+_SDFH}
 set slices {}
 foreach inst [$block getInsts] {
   if {[regexp $slice_pattern [string map {\\ {}} [$inst getName]]]} {
@@ -131,7 +132,7 @@ tee -file $report_dir/5_route_global_final.rpt [list global_route \
 dict for {inst placed} $slices {
   set now [list [[$inst getMaster] getWidth] [$inst getOrient] {*}[$inst getLocation]]
   if {$now ne $placed} {
-    error "slice register [$inst getName] changed from $placed to $now"
+    error "held register [$inst getName] changed from $placed to $now"
   }
 }
 

@@ -33,6 +33,9 @@ foreach tie [list $tie_lo $tie_hi] {
 set density 0.60
 global_placement -timing_driven -density $density
 
+# SPARE CELLS
+source flow/spares.tcl
+
 # SCAN CHAINS
 set scan_step stitch
 source flow/scan.tcl
@@ -47,9 +50,13 @@ repair_design
 set_case_analysis 0 [get_ports scan_enable]
 
 # DETAILED PLACEMENT
+# The spares are FIRM once legal, so that no later move or repair takes them.
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+foreach inst $spare_insts {
+  $inst setPlacementStatus FIRM
+}
 
 # TIMING
 # Ideal clocks at the slow corner in the functional mode.

@@ -78,6 +78,38 @@ proc clock_root {iterm} {
   return ""
 }
 
+# STITCH
+# Connects a chain's flops from the net at its head, QN to the next SI, and
+# returns the net at its end and the distance between its flops in um. QN
+# feeds the next SI, so every stage inverts the shifted bit.
+proc stitch {chain flops net report {enable ""}} {
+  global made
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set length 0.0
+  set previous ""
+  foreach inst $flops {
+    [$inst findITerm SI] connect $net
+    if {$enable ne ""} {
+      [$inst findITerm SE] connect $enable
+    }
+    set qn [$inst findITerm QN]
+    set net [$qn getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_chain_${chain}_[incr made($chain)]"]
+      $qn connect $net
+    }
+    if {$previous ne ""} {
+      lassign [$previous getLocation] x0 y0
+      lassign [$inst getLocation] x1 y1
+      set length [expr {$length + double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
+    }
+    set previous $inst
+    puts $report "$chain [string map {\\ {}} [$inst getName]]"
+  }
+  return [list $net $length]
+}
+
 if {$scan_step eq "swap"} {
   set_thread_count $threads
 
@@ -321,25 +353,7 @@ if {$scan_step eq "swap"} {
   # STITCH
   set report [open $report_dir/scan_chains_tree.txt w]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set net $head($chain)
-    set length 0.0
-    set previous ""
-    foreach inst $chains($chain) {
-      [$inst findITerm SI] connect $net
-      set qn [$inst findITerm QN]
-      set net [$qn getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_chain_${chain}_[incr made($chain)]"]
-        $qn connect $net
-      }
-      if {$previous ne ""} {
-        lassign [$previous getLocation] x0 y0
-        lassign [$inst getLocation] x1 y1
-        set length [expr {$length + double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-      }
-      set previous $inst
-      puts $report "$chain [string map {\\ {}} [$inst getName]]"
-    }
+    lassign [stitch $chain $chains($chain) $head($chain) $report] net length
     if {[$tail($chain) getNet] ne "NULL"} {
       error "scan: the end of chain $chain is still connected"
     }
@@ -403,7 +417,6 @@ if {$scan_step eq "swap"} {
   set chains($core_chains) [snake $members(ring_clk)]
 
   # STITCH
-  # QN feeds the next SI, so every stage inverts the shifted bit.
   set enable [[$block findBTerm scan_enable] getNet]
   set report [open $report_dir/scan_chains.txt w]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
@@ -413,25 +426,7 @@ if {$scan_step eq "swap"} {
       set net [odb::dbNet_create $block "scan_in\[$chain\]"]
       $scan_in connect $net
     }
-    set length 0.0
-    set previous ""
-    foreach inst $chains($chain) {
-      [$inst findITerm SI] connect $net
-      [$inst findITerm SE] connect $enable
-      set qn [$inst findITerm QN]
-      set net [$qn getNet]
-      if {$net eq "NULL"} {
-        set net [odb::dbNet_create $block "scan_chain_${chain}_[incr made($chain)]"]
-        $qn connect $net
-      }
-      if {$previous ne ""} {
-        lassign [$previous getLocation] x0 y0
-        lassign [$inst getLocation] x1 y1
-        set length [expr {$length + double(abs($x1 - $x0) + abs($y1 - $y0)) / $dbu}]
-      }
-      set previous $inst
-      puts $report "$chain [string map {\\ {}} [$inst getName]]"
-    }
+    lassign [stitch $chain $chains($chain) $net $report $enable] net length
 
     # scan_out is tied low in the netlist. The port leaves the tie net, and the
     # buffers and tie cell that then drive nothing are removed.

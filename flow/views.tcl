@@ -254,6 +254,26 @@ file copy -force $stage_db(gds) $view_dir/$design_name.gds
 file copy -force $sdc_func $view_dir/${design_name}_func.sdc
 file copy -force $sdc_shift $view_dir/${design_name}_shift.sdc
 
+# SPARE CELLS
+# Instance, master, place of the lower left corner and unit region, which is
+# part of the set's name.
+set channel [open $view_dir/${design_name}_spares.txt w]
+puts $channel [join {instance master x_um y_um set unit_region} \t]
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![regexp {^spare_(([a-z_]+)[0-9]+)_} [$inst getName] -> set_name unit]} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  puts $channel [join [list [$inst getName] [[$inst getMaster] getName] \
+    [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] $set_name $unit] \t]
+  incr spare_count
+}
+close $channel
+if {!$spare_count} {
+  error "no spare cells in $stage_db(eco)"
+}
+
 set run [expr {[info exists ::env(RUN)] && $::env(RUN) ne "" ? $::env(RUN) : "-"}]
 set commit [exec git rev-parse --short HEAD]
 if {[exec git status --porcelain --untracked-files=no] ne ""} {
@@ -265,7 +285,8 @@ set contents [list \
   $design_name.spef "parasitics of the routed layout" \
   $design_name.gds "layout, SRAMs as empty cells" \
   ${design_name}_func.sdc "constraints, functional mode" \
-  ${design_name}_shift.sdc "constraints, shift mode"]
+  ${design_name}_shift.sdc "constraints, shift mode" \
+  ${design_name}_spares.txt "spare cells: instance, master, place, unit region"]
 foreach model_mode {func shift} {
   foreach {model_corner label} {slow "SS 0.63 V 100 C" fast FF} {
     lappend contents ${design_name}_${model_mode}_$model_corner.lib "timing model, $model_mode mode at $label"

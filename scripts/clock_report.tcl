@@ -15,15 +15,20 @@ proc stop {text} {
 }
 
 # SESSION
-# One corner a session, as for the timing models. The database and its
-# parasitics are the ECO stage's unless CHECK_DB and CHECK_SPEF name others.
+# One mode and corner a session, as for the timing models. The database and
+# its parasitics are the ECO stage's unless CHECK_DB and CHECK_SPEF name others.
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 if {$corner ni {slow typical fast}} {
   stop "CORNER must be slow, typical or fast, not '$corner'"
 }
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+if {$mode ni {func shift}} {
+  stop "MODE must be func or shift, not '$mode'"
+}
+set sdc [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : $stage_db(eco)}]
 set parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$build_dir/6_eco.spef"}]
-foreach input [list $database $parasitics {*}$libs($corner) {*}$macro_libs] {
+foreach input [list $database $parasitics $sdc {*}$libs($corner) {*}$macro_libs] {
   if {![file readable $input]} {
     stop "$input can't be read"
   }
@@ -40,7 +45,7 @@ foreach lib [concat $libs($corner) $macro_libs] {
 read_db $database
 read_spef -corner $corner $parasitics
 set ::clock_tree_built 1
-read_sdc $sdc_func
+read_sdc $sdc
 set block [ord::get_db_block]
 
 # Every driver must carry extracted parasitics, or the arrivals and slews
@@ -131,6 +136,24 @@ foreach clock $clocks {
   }
 }
 
+# A register, clock gate or SRAM that neither tree reaches would have its
+# clock pin left out of the slew check below, so each one is a miss.
+set reached {}
+foreach clock $clocks {
+  foreach sink $sinks($clock) {
+    dict set reached [[lindex $sink 6] getName] 1
+  }
+  dict for {name kind} $cells($clock) {
+    dict set reached $name 1
+  }
+}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {([$master isBlock] || [$master isSequential]) && ![dict exists $reached [$inst getName]]} {
+    miss "[string map {\\ {}} [$inst getName]] ([$master getName]): clock pin on neither tree"
+  }
+}
+
 # PORT REGISTERS
 # Registers on constrained paths from or to a port, by edge of the die.
 set port_sides {
@@ -199,11 +222,17 @@ set window 30.0 ;# ps either side of the mean
 foreach clock $clocks {
   set registers($clock) {}
   set srams($clock) {}
+  set unclocked {}
   foreach sink $sinks($clock) {
     lassign $sink pin kind gate levels flow_delay tree_delay inst
     set times [arrival $pin]
     if {$times eq ""} {
-      stop "$clock: no clock arrival at $pin"
+      if {$mode eq "shift" && $gate ne ""} {
+        incr gated_unclocked($clock)
+      } else {
+        lappend unclocked [string map {\\ {}} $pin]
+      }
+      continue
     }
     set name [get_full_name [[get_pins $pin] instance]]
     set side [expr {[dict exists $port_side $name] ? [dict get $port_side $name] : ""}]
@@ -214,10 +243,26 @@ foreach clock $clocks {
       lappend registers($clock) $record
     }
   }
+
+  # A sink without a rising clock arrival has no clock edge for its checks,
+  # so the tables below leave it out and the session fails. In shift mode
+  # scan_enable holds every clock gate's SE at 1, and the timer then passes no
+  # rising edge through the gate, so the registers behind gates are left out
+  # of the arrival tables there (the sign-off command times them) and the mode
+  # is read for slew only.
+  if {[info exists gated_unclocked($clock)]} {
+    puts "$clock: $gated_unclocked($clock) of [llength $sinks($clock)] clock pins behind clock gates have no rising arrival in shift mode and are left out of the arrival tables"
+  }
+  if {[llength $unclocked]} {
+    miss "$clock: [llength $unclocked] of [llength $sinks($clock)] clock pins have no rising clock arrival in $mode mode, [lindex $unclocked 0] the first"
+  }
+  if {![llength $registers($clock)]} {
+    stop "$clock: no register has a clock arrival"
+  }
 }
 
 puts ""
-puts "clock_report: $database at $corner, clock arrivals in ps"
+puts "clock_report: $database at $corner in $mode mode, clock arrivals in ps"
 puts ""
 puts [format "%-9s %6s %7s %7s %7s %7s %8s %14s %9s" clock registers min mean max spread p2-p98 "within 30 ps" "OCV skew"]
 foreach clock $clocks {
@@ -321,50 +366,128 @@ foreach clock $clocks {
 }
 
 # SLEW
-# Register clock pins are held to the clock-pin limit at every corner, which
-# at SS is stricter than the clocks check at TT. The worst pin of every other
-# kind is shown beside them.
-set clock_slew_limit 60.0 ;# ps, the clocks check's limit for ASAP7
-puts ""
-puts [format "clock tree slew at %s, limit %.0f ps" $corner $clock_slew_limit]
-puts [format "  %-9s %-15s %6s %8s %5s  %s" clock pin count worst over "worst pin"]
+# Every pin of both trees is held to 60 ps at every corner and mode: tree
+# buffer inputs and outputs, clock gate pins, SRAM clock pins and register
+# clock pins. A pin that the timing graph lacks or that has no slew is a miss.
+set clock_slew_limit 60.0 ;# ps
+set pin_kinds {cell_input cell_output gate_input gate_output register_clock sram_clock}
+set slews {}
 foreach clock $clocks {
-  set slews {}
   foreach item $tree_pins($clock) {
     lassign $item pin kind
+    set name [string map {\\ {}} $pin]
     set sta_pin [get_pins -quiet $pin]
     if {$sta_pin eq ""} {
-      stop "$clock: tree pin $pin not found in the timing graph"
+      miss "$clock: tree pin $name ($kind) not in the timing graph"
+      continue
     }
     set slew [get_property $sta_pin slew_max]
-    if {![string is double -strict $slew]} {
-      stop "$clock: no slew at $pin"
+    if {![string is double -strict $slew] || $slew <= 0.0 || $slew > 1e6} {
+      miss "$clock: no slew at $name ($kind)"
+      continue
     }
-    lappend slews [list [string map {\\ {}} $pin] $kind $slew]
+    lappend slews [list $clock $name $kind $slew $pin]
   }
-  set worst_pins($clock) [lsort -real -decreasing -index 2 $slews]
-  foreach kind {cell_input cell_output gate_input gate_output register_clock sram_clock} {
-    set group [lsort -real -decreasing -index 2 [lsearch -all -inline -exact -index 1 $slews $kind]]
+}
+
+puts ""
+puts [format "clock tree slew at %s in %s mode, limit %.0f ps" $corner $mode $clock_slew_limit]
+puts [format "  %-9s %-15s %6s %8s %5s  %s" clock pin count worst over "worst pin"]
+foreach clock $clocks {
+  foreach kind $pin_kinds {
+    set group [lsearch -all -inline -exact -index 2 [lsearch -all -inline -exact -index 0 $slews $clock] $kind]
     if {![llength $group]} {
       continue
     }
+    set group [lsort -real -decreasing -index 3 $group]
     set over 0
     foreach item $group {
-      if {[lindex $item 2] > $clock_slew_limit} {
+      if {[lindex $item 3] > $clock_slew_limit} {
         incr over
       }
     }
-    lassign [lindex $group 0] pin - slew
+    lassign [lindex $group 0] - pin - slew
     puts [format "  %-9s %-15s %6d %8.1f %5d  %s" $clock $kind [llength $group] $slew $over $pin]
   }
 }
-foreach clock $clocks {
-  foreach item $worst_pins($clock) {
-    lassign $item pin kind slew
-    if {$kind eq "register_clock" && $slew > $clock_slew_limit} {
-      miss [format "%s: slew %.1f ps at %s (%s), over %.0f ps" $clock $slew $pin $kind $clock_slew_limit]
+
+# Every kind that a tree must have is present, so that an empty group is
+# never read as a pass.
+foreach {clock kinds} {core_clk {cell_input cell_output gate_input gate_output register_clock sram_clock}
+                       ring_clk {cell_input cell_output register_clock}} {
+  foreach kind $kinds {
+    if {![llength [lsearch -all -exact -index 2 [lsearch -all -inline -exact -index 0 $slews $clock] $kind]]} {
+      miss "$clock: no $kind pin with a slew"
     }
   }
+}
+
+# WORST NETS
+# The five nets with the slowest tree pins, with their driver, fanout and
+# routed length, which is what the tree stage can change.
+proc routed_length {net} {
+  set name [$net getName]
+  tee -quiet -variable text [list report_wire_length -net $name -detailed_route]
+  if {![regexp {wire length: ([0-9.]+)um} $text -> length]} {
+    return "?"
+  }
+  return $length
+}
+
+proc pin_net {pin} {
+  set split [string last / $pin]
+  set inst [[ord::get_db_block] findInst [string range $pin 0 $split-1]]
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm [string range $pin $split+1 end]]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+puts ""
+puts "slowest clock tree pins and their nets"
+set dbu [$block getDbUnitsPerMicron]
+set shown {}
+foreach item [lsort -real -decreasing -index 3 $slews] {
+  lassign $item clock name kind slew pin
+  set net [pin_net $pin]
+  if {$net eq "NULL"} {
+    miss "$clock: no net at $name ($kind)"
+    continue
+  }
+  if {[dict exists $shown [$net getName]]} {
+    continue
+  }
+  dict set shown [$net getName] 1
+  if {[dict size $shown] > 5} {
+    break
+  }
+  set driver ""
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      set driver [format "%s (%s at %.2f, %.2f)" [string map {\\ {}} [$inst getName]] \
+        [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    } elseif {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set driver "port [$bterm getName]"
+  }
+  puts [format "  %6.1f  %s (%s)" $slew $name $kind]
+  puts [format "          net %s, %d loads, %s um routed, driven by %s" \
+    [string map {\\ {}} [$net getName]] $loads [routed_length $net] $driver]
+}
+
+foreach item [lsort -real -decreasing -index 3 $slews] {
+  lassign $item clock name kind slew
+  if {$slew <= $clock_slew_limit} {
+    break
+  }
+  miss [format "%s: slew %.1f ps at %s (%s), over %.0f ps" $clock $slew $name $kind $clock_slew_limit]
 }
 
 # CELLS
@@ -437,7 +560,7 @@ foreach clock $clocks {
 
 puts ""
 if {$misses} {
-  puts "clock_report: $misses pins or cells over their limits"
+  puts "clock_report: $misses misses"
   exit 1
 }
-puts "clock_report: every register clock pin within $clock_slew_limit ps"
+puts "clock_report: every clock tree pin within $clock_slew_limit ps at $corner in $mode mode"

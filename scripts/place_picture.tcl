@@ -30,11 +30,11 @@ set unit {}
 set cells {}
 foreach inst [$block getInsts] {
   set type [[$inst getMaster] getType]
-  if {$type ni {CORE BLOCK}} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {$type ni {CORE BLOCK} && ![string match spare_* $name]} {
     continue
   }
-  set name [string map {\\ {}} [$inst getName]]
-  if {$type eq "CORE" && ![regexp $clock_pattern $name]} {
+  if {$type ne "BLOCK" && ![regexp $clock_pattern $name]} {
     lappend cells $inst
   }
   foreach {label pattern group} $units {
@@ -108,11 +108,16 @@ foreach {label pattern group} $units {
   set count($label) 0
 }
 set count(slices) 0
+set count(spares) 0
 set count(grey) 0
 set highlights {}
+set spares {}
 foreach inst $cells {
   set name [string map {\\ {}} [$inst getName]]
-  if {[regexp $slice_pattern $name]} {
+  if {[string match spare_* $name]} {
+    lappend spares $inst
+    incr count(spares)
+  } elseif {[regexp $slice_pattern $name]} {
     lappend highlights [$inst getName] $slice_group
     incr count(slices)
   } elseif {[regexp $hold_pattern $name] || ![dict exists $unit $inst]} {
@@ -123,7 +128,7 @@ foreach inst $cells {
     incr count($label)
   }
 }
-foreach {label pattern group} [list slices {} $slice_group {*}$units grey {} {}] {
+foreach {label pattern group} [list slices {} $slice_group {*}$units spares {} white grey {} {}] {
   puts [format "%-16s %6d %s" $label $count($label) $group]
   if {$count($label) == 0 && $label ne "grey"} {
     error "no cells of $label in $database"
@@ -134,6 +139,8 @@ foreach {label pattern group} [list slices {} $slice_group {*}$units grey {} {}]
 # Highlights exist only in a running GUI, so Qt runs one without a display.
 # Routing, supply wires, fill and taps are hidden so that the cells show.
 set ::env(QT_QPA_PLATFORM) offscreen
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {ord::dbu_to_microns $value}]
 set raw_picture [file rootname $picture].ppm
 gui::show {
   foreach {name group} $highlights {
@@ -143,7 +150,7 @@ gui::show {
   gui::set_display_controls "Instances/Physical/*" visible false
   gui::set_display_controls "Misc/Instances/*" visible false
   gui::set_display_controls "Layers/*" visible false
-  save_image -width 600 $raw_picture
+  save_image -width 600 -area $area $raw_picture
 } false
 
 # PNG
@@ -165,6 +172,25 @@ if {[llength $bytes] != 3 * $width * $height} {
 set pixels {}
 foreach {red green blue} $bytes {
   lappend pixels [expr {($red + 42) / 85 * 16 + ($green + 42) / 85 * 4 + ($blue + 42) / 85}]
+}
+
+# SPARES
+# The eight highlight colours all serve the units, so the spare cells are
+# painted white onto the picture, at least one pixel each.
+set scale_x [expr {double($width) / ([$die xMax] - [$die xMin])}]
+set scale_y [expr {double($height) / ([$die yMax] - [$die yMin])}]
+set white 63
+foreach inst $spares {
+  set box [$inst getBBox]
+  set left [expr {int(([$box xMin] - [$die xMin]) * $scale_x)}]
+  set right [expr {max($left, int(([$box xMax] - [$die xMin]) * $scale_x) - 1)}]
+  set top [expr {int(([$die yMax] - [$box yMax]) * $scale_y)}]
+  set bottom [expr {max($top, int(([$die yMax] - [$box yMin]) * $scale_y) - 1)}]
+  for {set y $top} {$y <= $bottom && $y < $height} {incr y} {
+    for {set x $left} {$x <= $right && $x < $width} {incr x} {
+      lset pixels [expr {$y * $width + $x}] $white
+    }
+  }
 }
 set scanlines {}
 for {set y 0} {$y < $height} {incr y} {

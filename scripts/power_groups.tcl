@@ -168,6 +168,8 @@ foreach group $groups {
   dict set split $group 0.0
 }
 set sram_count [dict create]
+set spare_power {0.0 0.0}
+set spare_cells 0
 foreach inst $instances {
   set name [get_full_name $inst]
   set cell [get_property $inst ref_name]
@@ -183,6 +185,11 @@ foreach inst $instances {
   }
   dict set clocked $group [expr {[dict get $clocked $group] + [lindex [sta::instance_power $inst $scene] 3]}]
   dict set split $group [expr {[dict get $split $group] + [dict get $annotated_power $inst]}]
+  if {[string match spare_* $name]} {
+    set spare_power [list [expr {[lindex $spare_power 0] + [lindex [sta::instance_power $inst $scene] 3]}] \
+      [expr {[lindex $spare_power 1] + [dict get $annotated_power $inst]}]]
+    incr spare_cells
+  }
 }
 
 # Summed over these groups, the clocked figures must give report_power's own.
@@ -215,6 +222,8 @@ foreach {group label} {clock "clock network" register registers logic "combinati
   puts [format "%-22s %11.3f mW %11.3f mW" $label {*}$row]
 }
 puts [format "%-22s %11.3f mW %11.3f mW" total {*}$totals]
+puts [format "%-22s %11.3f mW %11.3f mW" "of which spare cells" {*}[lmap value $spare_power {expr {1e3 * $value}}]]
+puts "spare cells: $spare_cells, counted in the groups above"
 puts "SRAMs include the limits file's adders: [join $adder_text {, }]"
 
 set split_mw [lindex $totals 1]

@@ -1,5 +1,5 @@
 # Every other logic cell is swapped to its SLVT twin, which puts about half of
-# the cells on SLVT.
+# the cells on SLVT. The spare cells keep their masters.
 set db [ord::get_db]
 set count 0
 foreach inst [$block getInsts] {
@@ -7,7 +7,7 @@ foreach inst [$block getInsts] {
   if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} {
     continue
   }
-  if {[string match TAPCELL* $base] || [incr count] % 2} {
+  if {[string match TAPCELL* $base] || [string match spare_* [$inst getName]] || [incr count] % 2} {
     continue
   }
   set twin [$db findMaster ${base}_ASAP7_75t_SL]
