@@ -20,7 +20,7 @@ FLOW_CONFIG := flow/config.tcl
 SDC := constraints/func.sdc
 
 .PHONY: all synth floorplan place cts groute route final gds eco signoff early bench check check-faults xcheck scan-shift scan-shift-fault ci ci-bench clean FORCE \
-  check-placed check-final check-slices-routed scan-shift-final clock-report check-faults-routed views run-name
+  check-placed check-final check-slices-routed scan-shift-final clock-report check-faults-routed views run-name eco-trial
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -137,6 +137,15 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash | $(LIBS)
 	$(call run_stage,6_eco,$(OPENROAD) flow/eco.tcl)
 
 eco: $(BUILD)/6_eco.odb
+
+# ECO TRIAL
+# The ECO stage on a copy of a routed build's 6_final, made to fail by 20 ps
+# under scratch constraints, with spare cells, or passing
+# (make eco-trial ROUTED=path ECO_TRIAL=fail)
+ECO_TRIAL ?= fail
+eco-trial:
+	@if [ -z "$(ROUTED)" ]; then echo "make eco-trial: give the routed build folder, as in make eco-trial ROUTED=path"; exit 1; fi
+	bash scripts/eco_trial.sh $(ROUTED) $(ECO_TRIAL)
 
 # GDS
 # KLayout streams the GDS from its Python module

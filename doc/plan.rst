@@ -368,8 +368,11 @@ on them (flow/config.tcl). flow/spares.tcl finds the sites after global
 placement: it merges the registers into 4 um bins, gives each region the free
 site that reaches most of its registers, and then adds the site that reaches
 most of the registers still uncovered until none is left. A site is free
-outside the SRAM halos (3 um) and off the slice and port registers, which are
-FIRM by then. The legalizer puts the set's cells in the gaps around its site,
+3 um outside an SRAM, 6 um on its pin side, and off the slice and port
+registers, which are FIRM by then. The pin channel holds the SRAM's capture
+and drive flops and the hold buffers of its inputs: with sets in front of
+LB1's pins, the band west of it took some 60 more hold buffers (run R24).
+The legalizer puts the set's cells in the gaps around its site,
 between the slice columns where it lies in a lane field, and they are FIRM
 from then on.
 
@@ -381,15 +384,15 @@ On the placement of run R24 this gave 23 sets:
    * - unit region
      - sets
    * - ingest (with the pixel port registers west of LB0)
-     - 5
+     - 4
    * - edge lanes
-     - 2
+     - 3
    * - block sums
-     - 2
+     - 3
    * - activity and log
      - 1
    * - histogram
-     - 3
+     - 2
    * - offset search and candidate lanes
      - 6
    * - records

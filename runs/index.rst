@@ -298,3 +298,15 @@ Liberty are estimates.
      - 48,800 placed; 50,376 to 50,390 other cells at global route (R22 50,386)
      - 56.07%
      - r23_routed_cells.rst
+   * - R24
+     - 4e5578d and two earlier states of it, from R22's 2_4_slices (a, b, c)
+     - 12
+     - global route, spare sets and tree splits
+     - +19.6, +18.2, +17.9 (global route)
+     - 0
+     - +8.5, +8.2, +6.0 (FF, global route)
+     - 0
+     - not run
+     - 49,358 placed with 552 spares (48,806 without); 1,008, 989, 908 hold cells at global route
+     - 56.39% (56.08% without spares)
+     - r24_spares.rst

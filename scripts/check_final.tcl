@@ -28,6 +28,8 @@ foreach inst [$block getInsts] {
   regexp {_ASAP7_75t_([A-Z]+)$} [$master getName] -> tag
   incr count($tag)
 }
+set spares [llength [lsearch -all -glob [lmap inst [$block getInsts] {$inst getName}] spare_*]]
+puts [format "cells %d, of them %d spare cells, %d without them" $cells $spares [expr {$cells - $spares}]]
 set share [expr {double($count(SL)) / $cells}]
 puts [format "cells %d: LVT %d, RVT %d, SLVT %d (%.1f%%, at most %.0f%%)" $cells \
   $count(L) $count(R) $count(SL) [expr {100.0 * $share}] [expr {100.0 * $slvt_share_max}]]
