@@ -451,6 +451,36 @@ data or the echoed write data once the core has answered, and RETRY until then.
 A different request discards the held access. The rules are in the interface
 note, section Ring accesses.
 
+Spare cells and ECOs
+--------------------
+
+The layout carries 23 spare sets for a later metal-only change, placed so that
+every unit's registers have a set of their clock domain within 30 um (the plan,
+section Spare cells). Each set holds 20 gates (INVx1, NAND2x1, NOR2x1, AND2x2,
+OR2x2, AOI21x1, OAI21x1 and XNOR2x2 two each, AO21x1, OA21x2, MAJx2 and
+AOI22x1 one each), one BUFx4f, two SDFHx1 and one TIELOx1, all of the LVT
+flavour. ``views/inquiline_aq_spares.txt`` lists every spare cell with its
+master, the lower left corner of its place in um, its set and its unit region,
+and the manifest names it with the other views.
+
+* Every input of a set is on the set's tie net, spare_<set>_tie, which its
+  TIELOx1 drives. Outputs are open. A change takes a gate off the tie net and
+  connects it in metal only.
+* The spare flops are on the scan chains and each is clocked from a leaf of its
+  domain's tree (ring_clk in the ring stop's set, core_clk elsewhere). A change
+  that uses one connects its D and takes its QN, which also feeds the next SI.
+  No clock net and no chain order changes.
+* The spare cells are FIRM, and the gates, buffers, tie cells and tie nets are
+  dont_touch in the database, so that no repair of the flow resizes, moves or
+  removes them.
+
+The flow's ECO stage (flow/eco.tcl) repairs what fails on the extracted
+parasitics of the routed database with explicit edits (threshold and size
+swaps, buffers, hold cells), routes only the nets that it changed and keeps
+the tree's non-default rule on the clock nets. It changes nothing on a passing
+database and never uses or moves a spare cell. A functional change is a script
+of its own on this release's database.
+
 Estimates and checks not run
 ----------------------------
 

@@ -166,6 +166,7 @@ while {[llength $uncovered]} {
 set row_width 3.0
 set row_height 0.27
 set spare_insts {}
+set tie_nets {}
 foreach record $sets {
   lassign $record unit clock x y
   dict incr set_count $unit
@@ -212,13 +213,22 @@ foreach record $sets {
         $iterm connect $tie_net
       }
     }
-    if {$cell ne $spare_flop} {
-      $inst setDoNotTouch 1
-    }
     lappend spare_insts $inst
   }
-  $tie_net setDoNotTouch 1
+  lappend tie_nets $tie_net
   puts [format "spares: set %s (%s) at %.0f, %.0f um" $set_name $clock $x $y]
 }
+
+# HOLD
+# global_connect skips dont_touch cells, so the supply pins are connected
+# first. The flops stay free for the tree builder.
 global_connect
+foreach inst $spare_insts {
+  if {[[$inst getMaster] getName] ne "${spare_flop}_ASAP7_75t_L"} {
+    $inst setDoNotTouch 1
+  }
+}
+foreach net $tie_nets {
+  $net setDoNotTouch 1
+}
 puts "spares: [llength $sets] sets, [llength $spare_insts] cells"

@@ -43,16 +43,17 @@ foreach lib [concat $libs($corner) $macro_libs] {
   read_liberty -corner $corner $lib
 }
 read_db $database
+set block [ord::get_db_block]
 read_spef -corner $corner $parasitics
 set ::clock_tree_built 1
 read_sdc $sdc
-set block [ord::get_db_block]
 
 # Every driver must carry extracted parasitics, or the arrivals and slews
-# below are those of unrouted nets.
+# below are those of unrouted nets. The open outputs of spare cells have no
+# net and are the only drivers allowed without.
 set annotation [file tempfile annotation_file]
 close $annotation
-report_parasitic_annotation > $annotation_file
+report_parasitic_annotation -report_unannotated > $annotation_file
 set channel [open $annotation_file]
 set text [read $channel]
 close $channel
@@ -61,6 +62,16 @@ if {![regexp {Found (\d+) unannotated drivers} $text -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
   stop "parasitic annotation report not understood"
 }
+set open_spares 0
+foreach line [split $text \n] {
+  if {[regexp {^\s+(spare_\S+)/(\w+)$} $line -> name pin]} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] eq "NULL"} {
+      incr open_spares
+    }
+  }
+}
+set unannotated [expr {$unannotated - $open_spares}]
 if {$unannotated + $partial > 0} {
   stop "$unannotated drivers without parasitics and $partial partly annotated"
 }

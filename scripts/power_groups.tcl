@@ -90,13 +90,26 @@ foreach lib [concat $tt_libs [lmap macro $macro_names { set sram_lib($macro) }]]
 read_db $database
 read_spef $parasitics
 
+# The open outputs of spare cells have no net and are the only drivers
+# allowed without parasitics.
 sta::redirect_string_begin
-report_parasitic_annotation
+report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated] ||
     ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
   stop "parasitic annotation report not understood"
 }
+set block [ord::get_db_block]
+set open_spares 0
+foreach line [split $annotation \n] {
+  if {[regexp {^\s+(spare_\S+)/(\w+)$} $line -> name pin]} {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst findITerm $pin] getNet] eq "NULL"} {
+      incr open_spares
+    }
+  }
+}
+set unannotated [expr {$unannotated - $open_spares}]
 if {$unannotated + $partial > 0} {
   stop "$unannotated drivers without parasitics and $partial partly annotated in $parasitics"
 }
