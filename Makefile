@@ -139,8 +139,9 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.hash | $(LIBS)
 eco: $(BUILD)/6_eco.odb
 
 # ECO TRIAL
-# The ECO stage on a copy of a routed build's 6_final, made to fail by 20 ps
-# under scratch constraints, with spare cells, or passing
+# The ECO stage on a copy of a routed build's 6_final, under scratch
+# constraints with core_clk shorter by ECO_TRIAL_SHORTER ps (20 unless set in
+# the environment), with spare cells, or passing
 # (make eco-trial ROUTED=path ECO_TRIAL=fail)
 ECO_TRIAL ?= fail
 eco-trial:

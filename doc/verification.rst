@@ -155,20 +155,30 @@ input.
        with utilization (56 +- 1%) and cells as placed (48,000 +- 10%)
      - scripts/check_floorplan.tcl
      - nine edited databases (scripts/test_checks.sh, tests/cases/checks/)
-   * - SLVT share of the cells (at most 35%) and the scan chains, traced as on
-       the placed database, on the final database, whose chains the tree stage
-       stitched again
+   * - SLVT share of the cells (at most 35%), the spare sets (every set
+       complete, FIRM, inputs on its tie net, outputs open, flops clocked from
+       a tree buffer, a set in every unit region) and the scan chains, traced
+       as on the placed database, on the final database, whose chains the tree
+       stage stitched again
      - scripts/check_final.tcl
-     - every other logic cell swapped to SLVT, and scan_out[2] cut off from its
-       chain (same runner)
+     - every other logic cell swapped to SLVT, a spare gate removed, and
+       scan_out[2] cut off from its chain (same runner)
    * - every sliced register in its column and bit order
      - scripts/check_slices.tcl
      - moved and reordered slice flops (same runner)
-   * - clock arrivals, skew, branch offsets and buffer counts, with every register
-       clock pin at most 60 ps of slew, at SS and at FF on the final database
-     - scripts/clock_report.tcl (CORNER=slow or fast)
+   * - clock arrivals, skew, branch offsets and buffer counts, with every pin
+       of the clock trees (tree buffers, clock gates, SRAM and register clock
+       pins) at most 60 ps of slew, at SS and at FF in both modes on the final
+       database. In shift mode the registers behind clock gates get no rising
+       arrival in OpenSTA (scan_enable holds the gates' SE at 1), so that mode
+       is read for slew only
+     - scripts/clock_report.tcl (MODE=func or shift, CORNER=slow or fast)
      - every ring_clk tree buffer swapped to BUFx2 (38 register pins over, run R13),
-       and a SPEF of another database (stops on unannotated drivers)
+       a SPEF of another database (stops on unannotated drivers), and the tree
+       buffer with the most tree buffer loads swapped to HB1xp67, where only
+       buffer pins go over (tests/cases/checks/clock_slew.tcl, run by make
+       signoff's check-faults-routed on the final database, and listed as not
+       run in CI, which stops at placement)
    * - utilization and cells as placed, as figures for the two checks above
      - scripts/utilization.tcl
      - (figures only)

@@ -310,3 +310,15 @@ Liberty are estimates.
      - 49,358 placed with 552 spares (48,806 without); 1,008, 989, 908 hold cells at global route
      - 56.39% (56.08% without spares)
      - r24_spares.rst
+   * - R25
+     - 163b586 with the new flow/eco.tcl, on R22's 6_final (fail, spare and pass trials)
+     - 12
+     - ECO stage on extracted parasitics, core_clk 20 ps short in scratch constraints
+     - -6.7 to +5.0 (scratch); +13.3 to +25.0 (func); extracted
+     - 0
+     - +5.3 (FF)
+     - 0
+     - 0 router markers
+     - 51,304 routed (one cell resized)
+     - 56.07%
+     - r25_eco_extracted.rst

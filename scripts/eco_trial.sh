@@ -15,8 +15,9 @@ mkdir -p $trial
 
 # INPUT
 # The routed build's 6_final is copied and never written. The fail and spare
-# trials use scratch constraints with core_clk 20 ps shorter, which differ
-# from func only in that period, so they are no mode of the design. The spare
+# trials use scratch constraints with core_clk shorter by ECO_TRIAL_SHORTER ps
+# (20 unless set), which differ from func only in that period, so they are no
+# mode of the design. The spare
 # trial also marks the cells that the fail trial edited as spare cells.
 for ext in odb spef def; do
   cp $source_dir/6_final.$ext $trial/6_final.$ext
@@ -25,11 +26,13 @@ if [ ! -d build/$design/lib ]; then
   cp -r $source_dir/lib build/$design/lib
 fi
 sdc=constraints/func.sdc
+shorter=${ECO_TRIAL_SHORTER:-20}
+period=$(python3 -c "print(f'{888.89 - $shorter:.2f}')")
 if [ $mode != pass ]; then
-  sdc=$trial/func_868.sdc
-  sed 's/^create_clock -name core_clk -period 888\.89 /create_clock -name core_clk -period 868.89 /' \
+  sdc=$trial/func_$period.sdc
+  sed "s/^create_clock -name core_clk -period 888\.89 /create_clock -name core_clk -period $period /" \
     constraints/func.sdc > $sdc
-  if ! grep -q '^create_clock -name core_clk -period 868.89 ' $sdc; then
+  if ! grep -q "^create_clock -name core_clk -period $period " $sdc; then
     echo "eco_trial: the core_clk period was not found in constraints/func.sdc"
     exit 1
   fi
