@@ -6,13 +6,14 @@ ASAP7 layout with its abstract, timing models, netlist, parasitics, constraints
 and ring register map. Its ports, records, registers and resets are specified in
 the interface note. These notes give what the integrator needs beyond it.
 
-Every figure names its run. Most come from run R22 (ad6b48b), the full
-``make signoff`` from a clean clone that release 1.1 stands on. The sign-off
-command passed on R22 with 29 checks passed, every own check of make signoff
-passed, and the command's release run passed on the same build. Release 1.0
-(run R18, ee9a890) had the same function, outline, pins and targets, and
-6,482 hold buffers where release 1.1 has 918 hold cells. The outline
-and the pins have not changed since the outline was fixed at RTL freeze.
+Every figure names its run. Most come from run R26 (8b08c49), the full
+``make signoff`` from a clean clone that release 1.2 stands on. The sign-off
+command passed on R26 with 29 checks passed, every own check of make signoff
+passed, and the command's release run passed on the same build. Release 1.2
+adds spare cells and an ECO stage on extracted parasitics to release 1.1
+(run R22, ad6b48b), which had the same function, outline, pins and targets.
+Release 1.0 is run R18 (ee9a890). The outline and the pins have not changed
+since the outline was fixed at RTL freeze.
 
 Views
 -----
@@ -21,7 +22,7 @@ Views
 stage's database, which is the one that sign-off judges. ``views/manifest.txt``
 names the run and commit of each file. The run is the RUN variable of make's
 command line, and make signoff requires it. The release views' manifest gives
-R22 as the run and ad6b48b as the commit on every line. Views belong together
+R26 as the run and 8b08c49 as the commit on every line. Views belong together
 only when every line of the manifest names the same run and commit.
 
 .. list-table::
@@ -44,6 +45,8 @@ only when every line of the manifest names the same run and commit.
      - layout, with the SRAMs as empty cells
    * - inquiline_aq_func.sdc, inquiline_aq_shift.sdc
      - the block's constraints in both modes
+   * - inquiline_aq_spares.txt
+     - every spare cell with its master, place, set and unit region
    * - manifest.txt
      - run and commit of every file above
 
@@ -59,7 +62,7 @@ Pins are placed in bit order, 0.288 um (six tracks) apart. Each is a 0.024 um
 wide rectangle reaching 0.084 um into the die from its edge. Positions are pin
 centres in um from the die's south-west corner, taken along the edge (y on the
 west and east edges, x on the north and south edges), as read from the database
-of R09 and unchanged in R22.
+of R09 and unchanged in R26.
 
 .. list-table::
    :header-rows: 1
@@ -173,8 +176,8 @@ through V9 cuts along their length, or runs its own M9 straps onto their north
 and south ends on the same pitch and offsets. The straps stop 2.12 um inside
 the die edge, and the block has no shape on Pad.
 
-The sign-off IR check of R22 fed each net at every M9 strap held at the supply,
-at TT (0.7 V) on the workload's power of 43.54 mW, about 26.6 mW of it in the
+The sign-off IR check of R26 fed each net at every M9 strap held at the supply,
+at TT (0.7 V) on the workload's power of 43.75 mW, about 26.6 mW of it in the
 SRAMs. The limit is 3% per rail for both levels together, which leaves the
 parent's grid the rest.
 
@@ -182,17 +185,17 @@ parent's grid the rest.
    :header-rows: 1
 
    * - rail
-     - block's static drop (R22)
+     - block's static drop (R26)
      - limit
      - left for the parent's grid
    * - VDD
-     - 1.29% (9.0 mV)
+     - 1.39% (9.7 mV)
      - 3% (21 mV)
-     - 1.71% (12.0 mV)
+     - 1.61% (11.3 mV)
    * - VSS
-     - 0.73% (5.1 mV)
+     - 0.87% (6.1 mV)
      - 3% (21 mV)
-     - 2.27% (15.9 mV)
+     - 2.13% (14.9 mV)
 
 Because the check held every strap at the supply along its whole length, any
 drop along a strap counts in the parent's share. A strap fed only at its two
@@ -211,11 +214,11 @@ included, which gives core_clk about 68 ps of slew at the pin (R13 on R09). A
 slower edge lengthens the insertion delay.
 
 The trees were measured with the project's clock report on the final database
-of R22 with its extracted parasitics and 5% OCV. Arrivals are taken midway
+of R26 with its extracted parasitics and 5% OCV. Arrivals are taken midway
 between the early and late arrival of the rising edge. Skew is the spread of
 those arrivals, and OCV skew is the latest late arrival less the earliest early
 one. Port registers are counted by the clock report and by the sign-off
-command's clocks check, which counts more of them on core_clk (140). Figures
+command's clocks check, which counts more of them on core_clk (141). Figures
 in ps.
 
 .. list-table::
@@ -227,49 +230,52 @@ in ps.
      - ring_clk SS
      - ring_clk FF
    * - registers
-     - 8,797
-     - 8,797
-     - 182
-     - 182
+     - 8,841
+     - 8,841
+     - 184
+     - 184
    * - insertion min / mean / max
-     - 262.0 / 306.5 / 365.3
-     - 155.5 / 184.1 / 220.0
-     - 140.6 / 143.5 / 146.5
-     - 80.4 / 83.4 / 86.5
+     - 260.3 / 304.7 / 365.6
+     - 155.4 / 182.9 / 219.9
+     - 139.8 / 143.6 / 148.1
+     - 80.4 / 83.4 / 85.9
    * - skew
-     - 103.3
+     - 105.3
      - 64.5
-     - 5.9
-     - 6.1
-   * - 2nd to 98th percentile
-     - 36.2
-     - 23.3
-     - 5.7
+     - 8.3
      - 5.5
+   * - 2nd to 98th percentile
+     - 41.2
+     - 24.3
+     - 8.1
+     - 4.8
    * - OCV skew
-     - 147.4
+     - 149.4
      - 89.5
-     - 29.2
-     - 18.4
+     - 31.5
+     - 17.8
    * - SRAM clock pins
-     - 279.4 to 327.3
-     - 166.2 to 198.4
+     - 309.0 to 338.4
+     - 184.1 to 207.9
      - none
      - none
    * - port registers, furthest from the mean (clock report, sign-off)
-     - 16.6, 16.6
-     - 14.4, 14.4
-     - 2.9, 2.9
-     - 3.1, 3.1
-   * - worst register clock pin slew
-     - 51.6
-     - 47.6
-     - 21.0
-     - 13.6
+     - 19.5, 19.5
+     - 18.5, 18.5
+     - 3.8, 3.8
+     - 2.5, 2.5
+   * - worst slew at any tree pin
+     - 51.9
+     - 48.5
+     - 28.4
+     - 14.8
 
-R22's database holds 918 hold cells (901 HB4xp67 and 17 BUFx2). 230 sit behind
-input ports (pix_tdata and ring_in_data mostly), 600 on functional paths and 88
-on scan links. R18's held 6,482 BUFx2, 4,808 of them on scan links (run R20).
+R26's database holds 902 hold cells (888 HB4xp67 and 14 BUFx2). Traced from
+each cell to the start and end of its net chain, 142 sit behind input ports
+(pix_tdata and ring_in_data mostly), 72 on scan links, 10 on nets that serve
+both a scan input and logic, and 678 on functional paths. R22's 918 read 142,
+87, 7 and 682 the same way. R18's held 6,482 BUFx2, 4,808 of them on scan
+links (run R20).
 
 Port budgets
 ~~~~~~~~~~~~
@@ -320,8 +326,8 @@ is the one nearest that corner's mean.
 The timing models carry this reference, counted from the block's clock pin
 (after the driver that the SDC names), as the rising max_clock_tree_path (late)
 and min_clock_tree_path (early) of each clock pin. The table gives the
-reference insertion in R22's func models, with the 5% derates. The shift
-models read within 4.9 ps of these, since the reference register is chosen
+reference insertion in R26's func models, with the 5% derates. The shift
+models read within 4.2 ps of these, since the reference register is chosen
 afresh for each mode.
 
 .. list-table::
@@ -330,18 +336,18 @@ afresh for each mode.
    * - clock, corner
      - early, late insertion (ps)
    * - core_clk, SS
-     - 272.6, 316.7
+     - 270.9, 314.3
    * - core_clk, FF
-     - 165.8, 190.4
+     - 164.5, 188.9
    * - ring_clk, SS
-     - 122.6, 143.5
+     - 122.7, 143.7
    * - ring_clk, FF
      - 72.4, 83.5
 
 The models already hold the block's 5% derates, so the parent sets a derate of
 1.0 on the block's cell. With the parent's own derate on it, clock-to-output is
 derated twice, which is pessimistic. Against flat timing of the same database
-(R22) the models agreed within 1.9 ps in every port group, at SS and FF and in
+(R26) the models agreed within 1.9 ps in every port group, at SS and FF and in
 both modes. Where they differed they read more slack than flat timing, never
 less, so the parent should keep 2.5 ps of margin at the block's pins.
 
@@ -399,25 +405,25 @@ every clock gate, and test_mode hands both resets to the tester.
 Full scan has eight chains. They are stitched by placement from west to east
 and stitched again at the tree stage, leaf by leaf along each clock tree, so
 that a link joins flops on one leaf buffer wherever it can. Each chain stays on
-one clock. Lengths are those of the tree stage's order in R22.
+one clock. Lengths are those of the tree stage's order in R26.
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each (R22)
-   * - 0, 2, 4, 6
+     - flops each (R26)
+   * - 0, 1, 2, 4, 5, 6
      - core_clk
-     - 1,256
-   * - 1, 3, 5
+     - 1,262
+   * - 3
      - core_clk
-     - 1,255
+     - 1,261
    * - 7
      - ring_clk
-     - 175
+     - 177
 
-These are 8,964 scan flops. The 15 flops of the synchronizers are plain flops
+These are 9,010 scan flops, the 46 spare flops among them. The 15 flops of the synchronizers are plain flops
 outside the chains, so no chain ends on a first stage. The tree stage writes
 the final order to ``build/inquiline_aq/reports/scan_chains_tree.txt``, one line
 a flop with its chain, from scan_in to scan_out (``scan_chains.txt`` holds the
@@ -426,9 +432,9 @@ among the views.
 
 Every scan flop is an SDFH cell with only the inverting output QN, which drives
 the next SI with no inverter between. A bit flips at every stage, so a pattern
-leaves the chains of 1,256 flops unchanged and chains 1, 3, 5 and 7 inverted.
-The shift simulation passed through all 8,964 flops on the final database of
-R22. Shift mode met setup by 739 ps at SS and hold by 5.3 ps at FF in R22.
+leaves the chains of 1,262 flops unchanged and chains 3 and 7 inverted. The
+shift simulation passed through all 9,010 flops on the final database of R26.
+Shift mode met setup by 735 ps at SS and hold by 2.3 ps in R26.
 
 Ring registers
 --------------
@@ -496,7 +502,7 @@ Estimates and checks not run
 * DRC ran on 48 of the die's 240 windows. LVS traces metal to cell pins without
   device extraction. The kit's SRAMs have no layout, so the GDS holds them as
   empty cells.
-* Setup at SS (+13.3 ps) and hold at FF (+5.3 ps) pass with little margin
-  inside the block, so a top that reads the block flat should expect hold
+* Hold (+2.3 ps at SS, +2.6 ps at FF) passes with little margin inside the
+  block, so a top that reads the block flat should expect hold
   inside the block to need the few ps that flat timing across a hierarchy can
   cost.

@@ -322,3 +322,15 @@ Liberty are estimates.
      - 51,304 routed (one cell resized)
      - 56.07%
      - r25_eco_extracted.rst
+   * - R26
+     - 8b08c49 (clean clone, make signoff RUN=R26); release 1.2
+     - 12
+     - SIGNOFF PASS and every own check; release run of the command passes
+     - +35.7
+     - 0
+     - +2.3 (SS), +2.6 (FF), both modes
+     - 0
+     - 0 (22,196 in rules that stock blocks also break, 48 of 240 windows)
+     - 49,358 placed with 552 spares; 51,320 routed and the spares (902 hold cells)
+     - 56.39% (56.08% without spares)
+     - r26_release.rst

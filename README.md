@@ -9,88 +9,111 @@ and decision records leave on a 32-bit AXI4-Stream. A register ring programs a
 context for each of sixteen streams. It is one flat block on ASAP7 with six SRAMs,
 closed at 1.125 GHz.
 
-![Routed layout of run R22](runs/r22_routed.png) ![Placed cells of run R22 by unit](runs/r22_placed.png)
+![Routed layout of run R26](runs/r26_routed.png) ![Placed cells of run R26 by unit](runs/r26_placed.png)
 
 The placement picture colours the cells of the same database by unit: edge
 lanes red with their slice columns yellow, ingest magenta, block sums cyan,
 activity, log, histogram and search control dark magenta, candidate lanes
 green with their slice columns yellow, records blue, context and ring dark
-green. The six SRAMs are the hatched boxes. Hold cells and the clock tree are
-left grey.
+green. The spare cells are white. The six SRAMs are the hatched boxes. Hold
+cells and the clock tree are left grey.
 
-**Status: release 1.1, signed off.** One `make signoff RUN=R22` from a clean
-checkout of ad6b48b (run R22) gave `SIGNOFF PASS` with all 29 applicable checks
-passing, and every own check of make signoff passed. Release 1.1 recovers the
-hold cells of release 1.0 at the same function, RTL, outline and targets: the
-scan chains are stitched again once the clock tree exists, hold repair may use
-a delay cell, and both stages' hold margins come from measurements
-(runs R20 to R22). Release 1.0 is ee9a890, built and signed off by run R18.
-The release views are R22's, and their manifest names R22 and ad6b48b.
-Commit 06bfc0d records R22's sign-off figures, and `signoff run
-signoff/inquiline_aq.toml --release` passed on R22's build at that commit
-(`SIGNOFF PASS inquiline_aq: 30 passed`, the record check included). One
-figure of the recovery is missed: the cells other than hold cells grew by 16
-(Open items).
+**Status: release 1.2, signed off.** One `make signoff RUN=R26` from a clean
+checkout of 8b08c49 (run R26) gave `SIGNOFF PASS` with all 29 applicable checks
+passing, and every own check of make signoff passed. Release 1.2 keeps the
+function, RTL, outline and targets of release 1.1 and adds what a later
+metal-only ECO needs: 23 sets of spare cells spread over the unit regions, and
+an ECO stage that repairs on the extracted parasitics of the routed database
+(runs R24 to R27). Its RTL and scripts are the frozen design that such an ECO
+starts from. The release views are R26's, and their manifest names R26 and
+8b08c49. Commit e2680ba records R26's sign-off figures, and `signoff run
+signoff/inquiline_aq.toml --release` passed on R26's build at that commit
+(`SIGNOFF PASS inquiline_aq: 30 passed`, the record check included). Release 1.1 is ad6b48b (run R22) and release 1.0 is ee9a890 (run
+R18), each buildable from its commit.
 
 ## Targets and measured results
 
-Every figure is from run R22 (ad6b48b, `make signoff` from a clean clone)
+Every figure is from run R26 (8b08c49, `make signoff` from a clean clone)
 unless the row names another run; runs/index.rst has every run. SRAM timing
 and power rest on typical-only views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup +13.3 ps at SS; +173 ps at TT, +225 ps at FF | R22 (ad6b48b) |
-| hold, uncertainty 8 ps | clean at SS and FF | +5.3 ps at FF in func and shift | R22 (ad6b48b) |
-| ring clock | 5 ns | met | R22 (ad6b48b) |
-| scan shift at 100 MHz | clean | setup +739 ps at SS, hold +5.3 ps at FF | R22 (ad6b48b) |
-| port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port registers within 16.6 ps of the mean arrival at SS (at most 44.4 ps) | R22 (ad6b48b) |
-| cells as placed | about 48,000 | 48,800 before the clock tree (12 candidate lanes); 51,304 routed | R22 (ad6b48b) |
-| utilization | 56% | 56.07% | R22 (ad6b48b) |
-| outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R22 (ad6b48b) |
-| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers | R22 (ad6b48b) |
-| slew, capacitance | Liberty's limits | met | R22 (ad6b48b) |
-| clock pin slew | the clocks check's 60 ps at TT; the project's 60 ps at SS and FF | 47.7 ps at TT; 51.6 ps at SS, 47.6 ps at FF | R22 (ad6b48b) |
-| core_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 262 to 365 ps, mean 307 ps, 36.2 ps from 2nd to 98th percentile, port registers within 16.6 ps; FF 156 to 220 ps, mean 184 ps | R22 (ad6b48b) |
-| ring_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 141 to 147 ps; FF 80 to 87 ps | R22 (ad6b48b) |
-| DRC | no class of error beyond a stock block's | 0 outside the rules that stock blocks break (48 of 240 windows; a second draw on R15 also 0) | R22 (ad6b48b), R15 (edd9310) |
-| LVS | clean | pass (metal traced to cell pins) | R22 (ad6b48b) |
-| SLVT share | at most 35% | 1.6% (804 of 51,304 cells) | R22 (ad6b48b) |
-| static IR drop | at most 3% per rail | VDD 1.29%, VSS 0.73%, fed over the M9 straps (estimate) | R22 (ad6b48b) |
-| power | (no limit) | 43.54 mW at TT on the workload, 26.6 mW of it in the SRAMs (estimate) | R22 (ad6b48b) |
-| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R22 (ad6b48b) |
-| decision latency | at most 900 cycles | 570 | R22 (ad6b48b) |
-| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.8% lines, 99.7% branches; 30/30 and 19/20 mutants | R22 (ad6b48b) |
-| slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R22 (ad6b48b) |
-| scan chains | 8, flushed | 8,964 flops pass the shift simulation on the final database, in the order that the tree stage recorded | R22 (ad6b48b) |
-| four-state reset check | no control output unknown | 708 samples, none unknown | R22 (ad6b48b) |
-| timing models against flat timing | agree | within 1.9 ps in every port group, SS and FF, both modes; the models never read less slack than flat timing | R22 (ad6b48b) |
+| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup +35.7 ps at SS; +175 ps at TT, +229 ps at FF | R26 (8b08c49) |
+| hold, uncertainty 8 ps | clean at SS and FF | +2.3 ps at SS, +2.6 ps at FF, in func and shift | R26 (8b08c49) |
+| ring clock | 5 ns | met | R26 (8b08c49) |
+| scan shift at 100 MHz | clean | setup +735 ps at SS, hold +2.3 ps | R26 (8b08c49) |
+| port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port registers within 19.5 ps of the mean arrival at SS (at most 44.4 ps) | R26 (8b08c49) |
+| cells as placed | about 48,000 | 48,806 before the clock tree and 552 spare cells (12 candidate lanes); 51,320 routed and the spares | R26 (8b08c49) |
+| utilization | 56% | 56.08%, 56.39% with the spare cells | R26 (8b08c49) |
+| outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R26 (8b08c49) |
+| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers | R26 (8b08c49) |
+| slew, capacitance | Liberty's limits | met | R26 (8b08c49) |
+| clock tree slew | the clocks check's 60 ps at register pins at TT; the project's 60 ps at every tree pin at SS and FF in both modes | 48.7 ps at TT; every tree pin within 51.9 ps at SS and 48.5 ps at FF | R26 (8b08c49) |
+| core_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 260 to 366 ps, mean 305 ps, 41.2 ps from 2nd to 98th percentile, port registers within 19.5 ps; FF 155 to 220 ps, mean 183 ps | R26 (8b08c49) |
+| ring_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 140 to 148 ps; FF 80 to 86 ps | R26 (8b08c49) |
+| DRC | no class of error beyond a stock block's | 0 outside the rules that stock blocks break (48 of 240 windows; a second draw on R15 also 0) | R26 (8b08c49), R15 (edd9310) |
+| LVS | clean | pass (metal traced to cell pins) | R26 (8b08c49) |
+| SLVT share | at most 35% | 1.6% (810 of 51,872 cells) | R26 (8b08c49) |
+| static IR drop | at most 3% per rail | VDD 1.39%, VSS 0.87%, fed over the M9 straps (estimate) | R26 (8b08c49) |
+| power | (no limit) | 43.75 mW at TT on the workload, 26.6 mW of it in the SRAMs (estimate) | R26 (8b08c49) |
+| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R26 (8b08c49) |
+| decision latency | at most 900 cycles | 570 | R26 (8b08c49) |
+| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.8% lines, 99.7% branches; 30/30 and 19/20 mutants | R26 (8b08c49) |
+| slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R26 (8b08c49) |
+| scan chains | 8, flushed | 9,010 flops (46 spare flops among them) pass the shift simulation on the final database, in the order that the tree stage recorded | R26 (8b08c49) |
+| four-state reset check | no control output unknown | 708 samples, none unknown | R26 (8b08c49) |
+| timing models against flat timing | agree | within 1.9 ps in every port group, SS and FF, both modes; the models never read less slack than flat timing (scripts/compare_views.tcl after make signoff) | R26 (8b08c49) |
 
-## Hold and clock-tree recovery
+## Release 1.2: spare cells and the ECO stage
 
-Release 1.0 held 6,482 hold buffers. Run R20 traced each one to the path it
-repairs: 4,808 sat on scan links between flops on different clock leaves,
-where the derate on the two branches alone exceeds what a bare QN to SI wire
-can cover, and most of the global-route stage's 2,763 were added only to reach
-its flat 12 ps margin. The fixes were judged at the tree stage and at global
-route (R21) before the full run (R22). Power is split with
-scripts/power_groups.tcl, on the sign-off power check's own parasitics and
-activity. Both columns use today's bench.
+A set holds 20 gates of the kinds that a change of about 20 gates and 2
+registers needs, a BUFx4f, two scan flops and a tie cell (the plan, section
+Spare cells). flow/spares.tcl places the sets after global placement, by
+query of the unit regions, so that every unit's registers have a set of their
+clock domain within 30 um. The sets keep 6 um from an SRAM's pin side, where
+two sets in front of LB1 cost 60 hold cells at global route (run R24). Their
+inputs are tied, their outputs open, and no repair touches them. The spare
+flops take a leaf of their domain's tree and sit on the scan chains, so that
+a change that uses one alters no clock net and no chain. The generated list
+goes with the views (views/inquiline_aq_spares.txt).
 
-| figure | release 1.0 (R18) | release 1.1 (R22) |
+The ECO stage (flow/eco.tcl) now repairs on the extracted parasitics with
+explicit edits, routes only the nets that it changed, and keeps the tree's
+non-default rule on every clock net. R26's routed database passes, so it went
+through unchanged. On a failing input made from R22's by `make eco-trial`
+(core_clk 20 ps shorter in scratch constraints) it took extracted setup from
+-6.7 to +5.0 ps with one edit and four nets routed again, hold unchanged at
++5.3 ps (run R25). R26 still passes with core_clk 20 ps shorter (+15.7 ps), so
+its trial shortens it by 45 ps (run R27, not finished at this commit).
+
+The clock report now holds every pin of the trees to 60 ps, and the tree stage
+splits a long net behind a BUFx16f in two where a load still sees 50 ps
+(R24). Power is split with scripts/power_groups.tcl on the sign-off power
+check's own parasitics and activity.
+
+| figure | release 1.1 (R22) | release 1.2 (R26) |
 |---|---|---|
-| hold cells in the final database | 6,482 BUFx2 | 918 (901 HB4xp67, 17 BUFx2) |
-| routed cells | 56,852 | 51,304 (5,548 fewer, against 5,564 fewer hold cells) |
-| other routed cells | 50,370 | 50,386 (+19 long-wire and +6 setup buffers, -9 slew buffers) |
-| power at TT on the workload | 44.09 mW | 43.54 mW |
-| of it clock network, registers, logic, SRAMs | 4.99, 5.62, 6.91, 26.58 mW | 4.98, 5.63, 6.35, 26.58 mW |
-| setup at SS, hold at FF (extracted, both modes) | +8.4 ps, +0.5 ps | +13.3 ps, +5.3 ps |
-| core_clk insertion, OCV skew at SS | 261 to 366 ps, 148.5 ps | 262 to 365 ps, 147.4 ps |
-| core_clk insertion, OCV skew at FF | 155 to 221 ps, 90.4 ps | 156 to 220 ps, 89.5 ps |
-| scan chain wire between flops | 31,360 um | 26,540 um |
+| sign-off | SIGNOFF PASS, every own check | SIGNOFF PASS, every own check |
+| spare cells | none | 23 sets, 552 cells, 67.4 um2 (0.88% of the placed cell area), in every unit region |
+| setup at SS, hold (extracted, both modes) | +13.3 ps, +5.3 ps | +35.7 ps; +2.3 ps at SS, +2.6 ps at FF |
+| hold cells in the final database | 918 | 902 (at most 1,000) |
+| routed cells without the spares | 51,304 | 51,320 (+0.03%) |
+| utilization without, with the spares | 56.07% | 56.08%, 56.39%; outline unchanged |
+| power at TT on the workload | 43.54 mW | 43.75 mW, 0.06 mW of it in the spares |
+| of it clock network, registers, logic, SRAMs | 4.98, 5.63, 6.35, 26.58 mW | 5.12, 5.69, 6.36, 26.58 mW |
+| clock tree pin slew at SS and FF | register pins 51.6 and 47.6 ps; a tree pin 59.2 ps at SS | every tree pin within 51.9 and 48.5 ps |
+| ECO stage on a failing input | repairs on estimates | R22 with core_clk 20 ps shorter: setup -6.7 to +5.0 ps, hold +5.3 ps (R25); R26 with 45 ps: run R27 |
 
-R18's power with its own bench of the time was 43.35 mW. The SRAM figure
-includes the specification's fixed 7.2 mW for the six SRAMs.
+R22's worst setup path reads +48.0 ps in R26 because the repair at global
+route gave three of its cells SLVT masters. The worst hold at FF is an SRAM
+write-data input that R22 served with a hold cell: its SRAM clock arrives
+10 ps earlier in R26, so the repair at global route saw it pass and added
+none, and extraction reads +2.6 ps. The record of run R26 gives the paths.
+
+Release 1.1's hold recovery (R20 to R22) took release 1.0's 6,482 hold
+buffers to 918 hold cells by stitching the chains again along the tree, with
+a delay cell in hold repair and measured margins.
 
 ## Using it
 
@@ -106,12 +129,13 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make bench` | `signoff run` of lock, design and bench |
 | `make place` | synthesis, floorplan, power grid, scan, slices, global placement |
 | `make groute` | clock tree, then global routing with repairs (5_1_groute.odb) |
-| `make signoff RUN=name` | the full flow from a clean checkout through detailed routing, the ECO stage and GDS, the hand-off views and the placement picture, then `signoff run` with every check and the project's own checks (floorplan and cells as placed, SLVT share and scan chains on the final database, slices on the routed database, scan shift and clock report on the final database, four-state reset check); the run's name goes into the views' manifest |
-| `make views` | hand-off views: abstract, timing models per mode (func, shift) and corner (SS, FF), netlist, SPEF, GDS, SDC, manifest (`RUN=name` puts the run's name in it) |
-| `make clock-report` | clock arrivals, skew, branch offsets, tree slew and buffer counts at SS and FF |
+| `make signoff RUN=name` | the full flow from a clean checkout through detailed routing, the ECO stage and GDS, the hand-off views and the placement picture, then `signoff run` with every check and the project's own checks (floorplan and cells as placed, SLVT share, spare sets and scan chains on the final database, slices on the routed database, scan shift and clock report on the final database, the own checks' bad inputs including the clock report's, four-state reset check); the run's name goes into the views' manifest |
+| `make views` | hand-off views: abstract, timing models per mode (func, shift) and corner (SS, FF), netlist, SPEF, GDS, SDC, the list of spare cells, manifest (`RUN=name` puts the run's name in it) |
+| `make clock-report` | clock arrivals, skew, branch offsets, slew at every tree pin and buffer counts, at SS and FF in both modes |
+| `make eco-trial ROUTED=folder` | the ECO stage on a copy of a routed build's database, under scratch constraints with core_clk shorter by `ECO_TRIAL_SHORTER` ps (20 unless set), with its figures and a net-by-net wire comparison |
 | `scripts/hold_diagnosis.tcl` | every hold cell of a database by the path it repairs (run R20) |
 | `scripts/hold_estimates.tcl` | each stage's hold and setup estimate against the extracted slack, for the repair margins (run R20) |
-| `scripts/power_groups.tcl` | the power check's figure split into clock network, registers, logic and SRAMs |
+| `scripts/power_groups.tcl` | the power check's figure split into clock network, registers, logic and SRAMs, with the spare cells' share |
 
 `build/` holds every output and is not committed. Stages rerun when the content of
 their inputs changes.
@@ -127,30 +151,32 @@ their inputs changes.
 
 ## Open items
 
-Nothing stands in signoff/pending: on R22 no check of the sign-off command and
+Nothing stands in signoff/pending: on R26 no check of the sign-off command and
 no own check of make signoff fails. What remains open:
 
-- Routed cells: R22 has 5,548 fewer routed cells than R18 against 5,564 fewer
-  hold cells, so the other cells grew by 16 where release 1.1 asked for no
-  growth. The scan chains stitched along the tree leave a few long links
-  (15 over 60 um, the longest 142 um) that global route buffers as long wires
-  (16 such buffers reach a scan input, against 3 in R18), and six more setup
-  buffers came with the new routes. Three changes to the walk, judged at
-  global route, did not bring the other cells below R18's: the best reached
-  six over, and only by adding 345 hold cells, because shortening the links
-  parts neighbouring leaves (R23). The slew and setup repairs move by five to
-  ten cells between routes, which is the size of the miss.
-- The ECO stage repairs only what fails on the extracted database and changes
-  nothing on a passing one (R15, R16, R18, R22). Since R19 it routes only the
-  nets that its repairs changed. Its repairs still work on placement estimates:
-  on R08's failing database they left setup at -9.1 ps, where explicit edits
-  on the extracted parasitics reached +16.0 ps (R19), and those edits are not
-  yet in the stage.
-- The core_clk tree is unchanged from release 1.0: 10 levels to most registers,
-  262 to 365 ps at SS with 147.4 ps of OCV skew. The free registers' tree and
-  the clock gates' tree part at the clock pin, so paths between them get no
-  pessimism back (R20). Larger register clusters did not shorten it (R21).
-- Setup at SS is +13.3 ps and hold at FF +5.3 ps.
+- Hold margin: hold passes by +2.3 ps at SS (the scan input of chain 5) and
+  +2.6 ps at FF (an SRAM write-data input without a hold cell), against R22's
+  +5.3 ps. Both are inside the 8 ps uncertainty, and the ECO stage would
+  repair a miss on the extracted database. A top that reads the block flat
+  should leave the few ps that flat timing across a hierarchy can cost.
+- Routed cells other than hold and spare cells: release 1.1 listed a growth of
+  16 over release 1.0 (R23). R26 has 12 more tree cells and 20 more other
+  cells than R22, which the spare sets' legalization and the two tree copies
+  account for. Routed cells without the spares are within 0.03% of R22.
+- The core_clk tree keeps its 10 levels, and the free registers' tree and the
+  clock gates' tree part at the clock pin, so paths between them get no
+  pessimism back (R20). Most of the 902 hold cells sit on such paths.
+- The ECO stage's edits were shown on two failing inputs, each made by
+  shortening core_clk (R25 on R22, R27 on R26). Its hold repair ran only in a
+  repairs-only session (R25), and its slew and capacitance repair and its
+  buffering of a path net's side loads have not met an input that needs them.
+  It scores a change by the endpoint that it repairs, so it can miss an edit
+  that serves several endpoints (R25).
+- In shift mode the clock report reads slew only: OpenSTA passes no rising
+  edge through a clock gate whose SE is held at 1, so the registers behind
+  gates have no arrival there. The sign-off command times them.
+- The clock report's fault case needs the routed database, so it runs in make
+  signoff (check-faults-routed) and is listed as not run in CI.
 - RTL comparison: 11 of 27,702 compare points rest on 20,000 random cycles
   rather than a proof (block-sum beat sums).
 - DRC ran on 48 of the die's 240 windows, as the command draws them.
