@@ -425,17 +425,17 @@ flops add about six flops to each core chain, and chain 7 gets two.
 ECO stage
 ---------
 
-The last stage of the flow repairs what still fails on the extracted
-parasitics of the routed database, so that a later change to this database
-is judged and repaired on the same figures as sign-off. flow/eco.tcl reads
-the SPEF into both corners and takes each endpoint under 5 ps of setup at SS,
-worst first. On its worst path it tries an SLVT master, the next wider master
-of the same function, or both, on each cell, and keeps the one change that
-gains most, with only the changed nets estimated and every other net on its
-extracted values. A change is refused if it lowers the worst setup slack,
-takes hold at FF under 2 ps (or under its start, if lower), adds a slew or capacitance miss or brings SLVT
-to 35%. An endpoint under 2 ps of hold at FF gets an HB4xp67. Registers,
-clock cells, slice registers and spare cells are never edited.
+The last stage of the flow repairs what still fails on the extracted parasitics
+of the routed database, so that a later change to this database is judged and
+repaired on the same figures as sign-off. flow/eco.tcl reads the SPEF into both
+corners and takes each endpoint under 5 ps of setup at SS, worst first. On its
+worst path it tries an SLVT master, the next wider master of the same function,
+or both, on each cell, and keeps the one change that gains most, with only the
+changed nets estimated and every other net on its extracted values. A change is
+refused if it lowers the worst setup slack, takes hold at FF under 2 ps (or
+under its start, if lower), adds a slew or capacitance miss or brings SLVT to
+35%. An endpoint under 2 ps of hold at FF gets an HB4xp67. Registers, clock
+cells, slice registers and spare cells are never edited.
 
 Only the changed nets are routed again. The tree's non-default rule comes off
 the other clock nets for the detailed route, since the router applies it to
