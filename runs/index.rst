@@ -334,3 +334,15 @@ Liberty are estimates.
      - 49,358 placed with 552 spares; 51,320 routed and the spares (902 hold cells)
      - 56.39% (56.08% without spares)
      - r26_release.rst
+   * - R27
+     - 8b08c49 and e2680ba's scripts/eco_trial.sh, on R26's 6_final
+     - 12
+     - ECO stage on extracted parasitics, core_clk 20 and 45 ps short in scratch constraints
+     - +15.7 (20 ps, unchanged); -9.3 to +5.0 (45 ps); +35.7 to +50.0 (func); extracted
+     - 0
+     - +2.6 to +2.5 (FF)
+     - 0
+     - 0 router markers
+     - 51,872 routed (73 cells resized)
+     - 56.39%
+     - r27_eco_trial.rst
