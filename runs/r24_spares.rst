@@ -112,6 +112,11 @@ cells in white.
 Not run
 -------
 
-R24c went on through detailed routing only as a check of the flow on a
-database with spares. Its figures are not release figures, and no extracted
-timing or clock report of R24 stands in the documents.
+R24c went on through detailed routing, the ECO stage, GDS and the sign-off
+command as a check of the flow on a database with spares. The command failed
+its grid check with 1,012 supply pins of spare cells on no net, and could not
+count their current in the IR check, because global_connect skips dont_touch
+cells and the spares had been made dont_touch before it ran. Every other
+check but the record passed (setup +34.2 ps, hold +2.2 ps). flow/spares.tcl
+connects the supply pins first since 8b08c49 (run R26). No figure of R24c
+stands in the release documents.
