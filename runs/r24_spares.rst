@@ -59,6 +59,16 @@ Figures
      - R24a
      - R24b
      - R24c
+   * - setup at SS after placement, ideal clocks (WNS, TNS)
+     - -20.8, -159.2 ps
+     - -20.9, -166.1 ps
+     - -20.9, -166.1 ps
+     - -20.9, -169.9 ps
+   * - global route overflow of the placed cells
+     - 0 (17.66% used)
+     - 0 (17.71%)
+     - 0 (17.71%)
+     - 0 (17.72%)
    * - setup at SS, tree stage / global route (estimate)
      - +19.4 / +18.2 ps
      - +17.2 / +19.6 ps
@@ -100,7 +110,10 @@ Figures
      - 50.2 ps
      - 49.3 ps
 
-R22's column is its own global route database. The cells are counted on each
+R22's column is its own placed and global route databases. Placement reads
+timing with ideal clocks, before any repair of the tree stage, so its negative
+slack is repaired later and is the same in every run within 0.1 ps; no hold
+cell exists before the tree stage. The cells are counted on each
 global route database, fill and taps aside, without the 23 tie cells. The
 slice columns kept place and width in every run (the stage scripts stop
 otherwise), and check_final on R24b's global route database found every

@@ -214,3 +214,6 @@ as make calls it, on a copy of R22's 6_final.odb and 6_final.spef in the build
 folder. It took 2 minutes 18 s, and its DEF and netlist are byte for byte those
 of R22's own ECO stage, and its SPEF differs only in the date. No output of
 this record went through GDS, the views or the sign-off command.
+
+No layout picture: the trial databases are R22's layout with one cell resized
+and four nets routed again, which runs/r22_routed.png already shows.

@@ -107,3 +107,6 @@ The stage's output of this trial was not taken through GDS or the sign-off
 command. The spare-cell trial of the script (ECO_TRIAL=spare) ran only on R22
 (run R25), since R26's database holds real spare cells and the stage counted
 and kept all 552 of them here.
+
+No layout picture: the trial database is R26's layout with 73 cells resized in
+place, which runs/r26_routed.png already shows.

@@ -92,9 +92,11 @@ routed again, hold +2.6 to +2.5 ps, every clock net keeping its rule (run R27).
 The clock report now holds every pin of the trees to 60 ps, and the tree stage
 splits a long net behind a BUFx16f in two where a load still sees 50 ps
 (R24). Power is split with scripts/power_groups.tcl on the sign-off power
-check's own parasitics and activity.
+check's own parasitics and activity, run on each release's build after make
+signoff. The ECO rows name their trial runs (R25 on R22's database, R27 on
+R26's, scripts of e2680ba).
 
-| figure | release 1.1 (R22) | release 1.2 (R26) |
+| figure | release 1.1 (R22, ad6b48b) | release 1.2 (R26, 8b08c49) |
 |---|---|---|
 | sign-off | SIGNOFF PASS, every own check | SIGNOFF PASS, every own check |
 | spare cells | none | 23 sets, 552 cells, 67.4 um2 (0.88% of the placed cell area), in every unit region |
