@@ -93,8 +93,9 @@ The clock report now holds every pin of the trees to 60 ps, and the tree stage
 splits a long net behind a BUFx16f in two where a load still sees 50 ps
 (R24). Power is split with scripts/power_groups.tcl on the sign-off power
 check's own parasitics and activity, run on each release's build after make
-signoff. The ECO rows name their trial runs (R25 on R22's database, R27 on
-R26's, scripts of e2680ba).
+signoff. The ECO rows name their trial runs: R25 on R22's database with the
+stage as committed in f653c3a, R27 on R26's with 8b08c49's stage and
+e2680ba's trial script.
 
 | figure | release 1.1 (R22, ad6b48b) | release 1.2 (R26, 8b08c49) |
 |---|---|---|
