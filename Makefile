@@ -21,7 +21,7 @@ SDC := constraints/func.sdc
 
 .PHONY: all synth floorplan place cts groute route final gds eco signoff early bench check check-faults xcheck scan-shift scan-shift-fault ci ci-bench clean FORCE \
   check-placed check-final check-slices-routed scan-shift-final clock-report check-faults-routed views run-name eco-trial \
-  eco-source eco-synth eco-layout eco-signoff eco-bench eco-check-placed eco-check-final eco-check-slices \
+  release-views eco-source eco-synth eco-layout eco-signoff eco-bench eco-check-placed eco-check-final eco-check-slices \
   eco-scan-shift eco-clock-report eco-xcheck
 .DELETE_ON_ERROR:
 
@@ -182,7 +182,36 @@ $(VIEWS)/$(DESIGN)_shift_slow.lib: $(BUILD)/6_eco.odb flow/views.tcl constraints
 $(VIEWS)/$(DESIGN)_shift_fast.lib: $(BUILD)/6_eco.odb flow/views.tcl constraints/shift.sdc
 	$(call run_stage,views_shift_fast,env MODE=shift CORNER=fast $(OPENROAD) flow/views.tcl)
 
-views: $(VIEWS)/$(DESIGN)_func_slow.lib $(VIEWS)/$(DESIGN)_func_fast.lib $(VIEWS)/$(DESIGN)_shift_slow.lib $(VIEWS)/$(DESIGN)_shift_fast.lib
+# The placement listing and the mask layers' digests show which layout was
+# released; the manifest names the run, the commit, the tools and the machine.
+$(VIEWS)/$(DESIGN)_placement.txt: $(BUILD)/6_eco.odb scripts/place_listing.tcl
+	$(call run_stage,views_placement,env LISTING_DB=$(BUILD)/6_eco.odb LISTING_OUT=$@ $(OPENROAD) scripts/place_listing.tcl)
+
+$(VIEWS)/$(DESIGN)_layers.txt: $(BUILD)/6_eco.gds scripts/gds_digest.py
+	$(call run_stage,views_layers,$(PYTHON_EXE) scripts/gds_digest.py $(BUILD)/6_eco.gds $(DESIGN) $@)
+
+VIEW_FILES := $(foreach m,func shift,$(foreach c,slow fast,$(VIEWS)/$(DESIGN)_$(m)_$(c).lib)) \
+  $(VIEWS)/$(DESIGN)_placement.txt $(VIEWS)/$(DESIGN)_layers.txt
+
+$(VIEWS)/manifest.txt: $(VIEW_FILES) scripts/write_manifest.sh scripts/tool_versions.sh
+	bash scripts/write_manifest.sh $(VIEWS) "base: release 1.2's RTL and constraints" $(THREADS) > $@
+
+views: $(VIEWS)/manifest.txt
+
+# RELEASED VIEWS
+# The views that show which layout was released are copied into
+# views/RELEASE/base and views/RELEASE/revision_2 and committed. Both sign-off
+# configurations hold every clean rebuild to them ([[rebuilt]]). The
+# parasitics and the GDS stay uncommitted; the manifest names the run.
+RELEASE ?= 1.3.1
+RELEASED_VIEWS := $(DESIGN).v $(DESIGN).lef $(foreach m,func shift,$(foreach c,slow fast,$(DESIGN)_$(m)_$(c).lib)) \
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_spares.txt $(DESIGN)_placement.txt $(DESIGN)_layers.txt manifest.txt
+
+release-views: views eco-layout
+	rm -rf views/$(RELEASE)
+	mkdir -p views/$(RELEASE)/base views/$(RELEASE)/revision_2
+	cp $(addprefix $(VIEWS)/,$(RELEASED_VIEWS)) views/$(RELEASE)/base/
+	cp $(addprefix $(ECO_VIEWS)/,$(RELEASED_VIEWS)) views/$(RELEASE)/revision_2/
 
 # REVISION 2
 # Revision 2 is a metal-only change of the release layout. The patches in eco/
@@ -250,22 +279,29 @@ $(ECO_BUILD)/reports/6_eco_place.png: $(ECO_BUILD)/6_eco.odb
 	$(call eco_stage,place_picture,$(OPENROAD) scripts/place_picture.tcl)
 
 # The views are written from the copy, so git is pointed at the project. The
-# manifest names the revision, and the spare list marks the spares in use.
+# spare list marks the spares in use, and the manifest names the revision.
 ECO_GIT := GIT_DIR=$(CURDIR)/.git GIT_WORK_TREE=$(CURDIR)
-$(ECO_BUILD)/views/manifest.txt: $(ECO_BUILD)/6_eco.odb $(ECO_BUILD)/6_eco.gds
-	$(call eco_stage,views_func_slow,env $(ECO_GIT) MODE=func CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call eco_stage,views_func_fast,env $(ECO_GIT) MODE=func CORNER=fast $(OPENROAD) flow/views.tcl)
-	$(call eco_stage,views_shift_slow,env $(ECO_GIT) MODE=shift CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call eco_stage,views_shift_fast,env $(ECO_GIT) MODE=shift CORNER=fast $(OPENROAD) flow/views.tcl)
-	echo "revision	2, a metal-only change of release 1.2 (spare map in $(DESIGN)_spares.txt)" >> $@
-	python3 -c 'import sys; used = {l.rstrip("\n").split("\t")[0]: l.rstrip("\n").split("\t")[4] for l in list(open(sys.argv[1]))[1:]}; \
-	  rows = [l.rstrip("\n").split("\t") for l in open(sys.argv[2])]; \
-	  print("\t".join(rows[0] + ["revision_2_use"])); \
-	  [print("\t".join(r + [used.get(r[0], "free")])) for r in rows[1:]]' \
-	  $(ECO_BUILD)/eco/spare_map.txt $(ECO_BUILD)/views/$(DESIGN)_spares.txt > $(ECO_BUILD)/views/spares.tmp
-	mv $(ECO_BUILD)/views/spares.tmp $(ECO_BUILD)/views/$(DESIGN)_spares.txt
+ECO_VIEWS := $(ECO_BUILD)/views
+$(ECO_VIEWS)/$(DESIGN)_func_slow.lib: $(ECO_BUILD)/6_eco.odb $(ECO_BUILD)/6_eco.gds
+	$(call eco_stage,views_func_slow,env MODE=func CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call eco_stage,mark_spares,python3 scripts/mark_spares.py build/$(DESIGN)/eco/spare_map.txt build/$(DESIGN)/views/$(DESIGN)_spares.txt)
 
-eco-layout: $(ECO_BUILD)/6_eco.gds $(ECO_BUILD)/views/manifest.txt $(ECO_BUILD)/reports/6_eco_place.png
+$(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_BUILD)/6_eco.odb
+	$(call eco_stage,views_$*,env MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) $(OPENROAD) flow/views.tcl)
+
+$(ECO_VIEWS)/$(DESIGN)_placement.txt: $(ECO_BUILD)/6_eco.odb
+	$(call eco_stage,views_placement,env LISTING_DB=build/$(DESIGN)/6_eco.odb LISTING_OUT=build/$(DESIGN)/views/$(DESIGN)_placement.txt $(OPENROAD) scripts/place_listing.tcl)
+
+$(ECO_VIEWS)/$(DESIGN)_layers.txt: $(ECO_BUILD)/6_eco.gds
+	$(call eco_stage,views_layers,$(PYTHON_EXE) scripts/gds_digest.py build/$(DESIGN)/6_eco.gds $(DESIGN) build/$(DESIGN)/views/$(DESIGN)_layers.txt)
+
+ECO_VIEW_FILES := $(foreach m,func shift,$(foreach c,slow fast,$(ECO_VIEWS)/$(DESIGN)_$(m)_$(c).lib)) \
+  $(ECO_VIEWS)/$(DESIGN)_placement.txt $(ECO_VIEWS)/$(DESIGN)_layers.txt
+
+$(ECO_VIEWS)/manifest.txt: $(ECO_VIEW_FILES)
+	$(ECO_GIT) bash scripts/write_manifest.sh $(ECO_VIEWS) "2, a metal-only change of the base (spares in use marked in $(DESIGN)_spares.txt)" $(THREADS) > $@
+
+eco-layout: $(ECO_BUILD)/6_eco.gds $(ECO_VIEWS)/manifest.txt $(ECO_BUILD)/reports/6_eco_place.png
 
 # The revision's own checks: placement and floorplan, the final database with
 # its used spares, slices, scan shift, the clock report and the four-state run

@@ -132,3 +132,18 @@ set stage_db(final) $build_dir/6_final.odb
 set stage_db(eco) $build_dir/6_eco.odb
 set stage_def(eco) $build_dir/6_eco.def
 set stage_db(gds) $build_dir/6_eco.gds
+
+# STEP DUMPS
+# With FLOW_STEP_DUMPS set, a stage writes its database after each step into
+# $build_dir/steps, and after a global route its guides too, so that repeated
+# runs of a stage can be compared step by step (scripts/repeat_stage.sh).
+proc step_dump {stage step {guides 0}} {
+  if {![info exists ::env(FLOW_STEP_DUMPS)] || $::env(FLOW_STEP_DUMPS) eq ""} {
+    return
+  }
+  file mkdir $::build_dir/steps
+  write_db $::build_dir/steps/${stage}_$step.odb
+  if {$guides} {
+    write_guides $::build_dir/steps/${stage}_$step.guide
+  }
+}

@@ -79,6 +79,7 @@ foreach clock {core_clk ring_clk} {
   }
 }
 repair_clock_nets -max_wire_length 60
+step_dump 4_cts 1_tree
 
 # The clock buffers sit on flop sites until they are legalized.
 detailed_placement
@@ -265,6 +266,7 @@ foreach net [$block getNets] {
   puts [format "cts: %s split, %d loads moved to %s" [$net getName] [llength $far] [$copy getName]]
 }
 puts "cts: $splits clock nets split, $gates_upsized clock gates upsized"
+step_dump 4_cts 2_tree_drivers
 estimate_parasitics -placement
 
 # CLOCK GATE BALANCE
@@ -346,6 +348,7 @@ for {set pass 0} {$pass < 2} {incr pass} {
 }
 
 report_clock_latency > $report_dir/4_cts_tree.rpt
+step_dump 4_cts 3_delay_buffers
 
 # SCAN CHAINS BY LEAF
 set scan_step restitch
@@ -385,6 +388,7 @@ foreach net $slice_nets {
 set setup_margin 20 ;# R08: +8.7 ps here, +6.7 ps at global route
 # Pin swaps and gate clones would reconnect pins to the held nets (ODB-0373).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+step_dump 4_cts 4_repair_setup
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 0
 }
@@ -398,11 +402,17 @@ set hold_margin 10
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+step_dump 4_cts 5_repair_hold
 
 # DETAILED PLACEMENT
+# Cells are flipped where that shortens their nets, in a fixed order
+# (flow/mirror.tcl).
 detailed_placement
-optimize_mirroring
+step_dump 4_cts 6_detailed_placement
+source flow/mirror.tcl
+mirror_cells $block
 check_placement -verbose
+step_dump 4_cts 7_mirroring
 
 dict for {inst placed} $slices {
   set now [list [[$inst getMaster] getWidth] [$inst getOrient] {*}[$inst getLocation]]

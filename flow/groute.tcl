@@ -40,6 +40,7 @@ tee -file $report_dir/5_route_global.rpt [list global_route \
   -congestion_iterations 100 \
   -congestion_report_file $report_dir/5_route_congestion.rpt \
   -verbose]
+step_dump 5_1_groute 1_global_route 1
 
 # ANTENNAS
 # The kit's technology LEF states no antenna rules, so the check normally
@@ -89,6 +90,7 @@ foreach net $slice_nets {
 # buffer ahead of it and the repair of a long scan link into one stops the
 # run (RSZ-3006). A slice register that it resizes gets its master back.
 repair_design -slew_margin 40 -cap_margin 20
+step_dump 5_1_groute 2_repair_design
 dict for {inst master} $slice_masters {
   if {[$inst getMaster] ne $master} {
     $inst swapMaster $master
@@ -100,6 +102,7 @@ foreach inst [dict keys $slices] {
 set setup_margin 25 ;# R08: +6.7 ps here, -29.9 ps extracted on the same paths
 # Pin swaps and gate clones would reconnect pins to the held nets (ODB-0373).
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_pin_swap -skip_gate_cloning
+step_dump 5_1_groute 3_repair_setup
 foreach inst [dict keys $slices] {
   $inst setDoNotTouch 0
 }
@@ -114,9 +117,12 @@ set hold_margin 10
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+step_dump 5_1_groute 4_repair_hold
 detailed_placement
 check_placement -verbose
+step_dump 5_1_groute 5_detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/5_route_congestion_repair.rpt
+step_dump 5_1_groute 6_incremental_route 1
 
 # FRESH GLOBAL ROUTE
 # The incremental route leaves over a thousand pins without routes (EST-0026),
@@ -128,6 +134,7 @@ tee -file $report_dir/5_route_global_final.rpt [list global_route \
   -congestion_iterations 100 \
   -congestion_report_file $report_dir/5_route_congestion_final.rpt \
   -verbose]
+step_dump 5_1_groute 7_fresh_route 1
 
 dict for {inst placed} $slices {
   set now [list [[$inst getMaster] getWidth] [$inst getOrient] {*}[$inst getLocation]]

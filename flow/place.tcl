@@ -32,13 +32,16 @@ foreach tie [list $tie_lo $tie_hi] {
 # 0.52 spread it for 10% more negative slack and more wire.
 set density 0.60
 global_placement -timing_driven -density $density
+step_dump 3_place 1_global_placement
 
 # SPARE CELLS
 source flow/spares.tcl
+step_dump 3_place 2_spares
 
 # SCAN CHAINS
 set scan_step stitch
 source flow/scan.tcl
+step_dump 3_place 3_scan_stitch
 
 # PORT BUFFERS AND REPAIR
 # The functional constraints hold scan_enable at 0, which hides its net from
@@ -48,12 +51,19 @@ buffer_ports -buffer_cell $buffer_cell
 unset_case_analysis [get_ports scan_enable]
 repair_design
 set_case_analysis 0 [get_ports scan_enable]
+step_dump 3_place 4_repair_design
 
 # DETAILED PLACEMENT
 # The spares are FIRM once legal, so that no later move or repair takes them.
+# Cells are then flipped where that shortens their nets, in a fixed order
+# (flow/mirror.tcl), since the placer's own optimize_mirroring gave two runs
+# of the same commit different layouts.
 detailed_placement
-optimize_mirroring
+step_dump 3_place 5_detailed_placement
+source flow/mirror.tcl
+mirror_cells [ord::get_db_block]
 check_placement -verbose
+step_dump 3_place 6_mirroring
 foreach inst $spare_insts {
   $inst setPlacementStatus FIRM
 }

@@ -225,6 +225,9 @@ foreach line $text {
     continue
   }
   if {!$depth} {
+    if {[regexp {^(\s*comment\s*:\s*)"";} $line -> head]} {
+      set line "$head\"timing model written by flow/views.tcl\";"
+    }
     lappend output $line
     continue
   }
@@ -242,58 +245,52 @@ puts -nonewline $channel [join $output \n]
 close $channel
 file delete $tool_lib
 
-# ABSTRACT, NETLIST, PARASITICS AND MANIFEST
-# Written once, from the slow functional session.
+# ABSTRACT, NETLIST AND PARASITICS
+# Written once, from the slow functional session. Each text view starts with a
+# line that names this script, and none names a run or a date, so that the
+# views of two builds compare as they stand. The manifest, which names the
+# run and the commit, is written by scripts/write_manifest.sh.
 if {$mode ne "func" || $corner ne "slow"} {
   exit
 }
+proc prepend_line {file line} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  set channel [open $file w]
+  puts $channel $line
+  puts -nonewline $channel $text
+  close $channel
+}
 write_abstract_lef $view_dir/$design_name.lef
+prepend_line $view_dir/$design_name.lef "# abstract written by flow/views.tcl (write_abstract_lef)"
 write_verilog -remove_cells [concat $fill_cells $tap_cell] $view_dir/$design_name.v
+prepend_line $view_dir/$design_name.v "// netlist written by flow/views.tcl (write_verilog), taps and fill left out"
 file copy -force $build_dir/6_eco.spef $view_dir/$design_name.spef
 file copy -force $stage_db(gds) $view_dir/$design_name.gds
-file copy -force $sdc_func $view_dir/${design_name}_func.sdc
-file copy -force $sdc_shift $view_dir/${design_name}_shift.sdc
+foreach {sdc_mode sdc_file} [list func $sdc_func shift $sdc_shift] {
+  file copy -force $sdc_file $view_dir/${design_name}_$sdc_mode.sdc
+  prepend_line $view_dir/${design_name}_$sdc_mode.sdc "# copied by flow/views.tcl from $sdc_file"
+}
 
 # SPARE CELLS
-# Instance, master, place of the lower left corner and unit region, which is
-# part of the set's name.
+# Instance, master, place of the lower left corner, set and unit region,
+# which is part of the set's name, and use: free here, and the use that a
+# metal-only revision gives it in that revision's list.
 set channel [open $view_dir/${design_name}_spares.txt w]
-puts $channel [join {instance master x_um y_um set unit_region} \t]
-set spare_count 0
+puts $channel "# spare cells written by flow/views.tcl"
+puts $channel [join {instance master x_um y_um set unit_region use} \t]
+set spares {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![regexp {^spare_(([a-z_]+)[0-9]+)_} [$inst getName] -> set_name unit]} {
     continue
   }
   lassign [$inst getLocation] x y
-  puts $channel [join [list [$inst getName] [[$inst getMaster] getName] \
-    [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] $set_name $unit] \t]
-  incr spare_count
+  lappend spares [join [list [$inst getName] [[$inst getMaster] getName] \
+    [format %.3f [ord::dbu_to_microns $x]] [format %.3f [ord::dbu_to_microns $y]] $set_name $unit free] \t]
 }
-close $channel
-if {!$spare_count} {
+if {![llength $spares]} {
   error "no spare cells in $stage_db(eco)"
 }
-
-set run [expr {[info exists ::env(RUN)] && $::env(RUN) ne "" ? $::env(RUN) : "-"}]
-set commit [exec git rev-parse --short HEAD]
-if {[exec git status --porcelain --untracked-files=no] ne ""} {
-  append commit -dirty
-}
-set contents [list \
-  $design_name.lef "abstract" \
-  $design_name.v "netlist without taps and fill" \
-  $design_name.spef "parasitics of the routed layout" \
-  $design_name.gds "layout, SRAMs as empty cells" \
-  ${design_name}_func.sdc "constraints, functional mode" \
-  ${design_name}_shift.sdc "constraints, shift mode" \
-  ${design_name}_spares.txt "spare cells: instance, master, place, unit region"]
-foreach model_mode {func shift} {
-  foreach {model_corner label} {slow "SS 0.63 V 100 C" fast FF} {
-    lappend contents ${design_name}_${model_mode}_$model_corner.lib "timing model, $model_mode mode at $label"
-  }
-}
-set channel [open $view_dir/manifest.txt w]
-foreach {file description} $contents {
-  puts $channel [join [list $file $description $run $commit] \t]
-}
+puts $channel [join [lsort $spares] \n]
 close $channel
