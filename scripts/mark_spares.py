@@ -3,7 +3,9 @@
 The list written by flow/views.tcl gives every spare the use 'free'. Each
 spare that the revision's mapping (spare_map.txt: instance, set, master,
 distance, function) takes gets its function there instead, and the first
-line names this script too. A mapped spare missing from the list is an error.
+line names this script too. Lines of the map for base cells (whose names do
+not start with spare_) are left out; a mapped spare missing from the list is
+an error.
 
     python3 scripts/mark_spares.py SPARE_MAP SPARE_LIST
 """
@@ -13,7 +15,9 @@ import sys
 def main():
     spare_map, spare_list = sys.argv[1:]
     rows = [line.rstrip("\n").split("\t") for line in open(spare_map)]
-    used = {row[0]: row[4] for row in rows[1:]}
+    used = {row[0]: row[4] for row in rows[1:] if row[0].startswith("spare_")}
+    if not used:
+        sys.exit(f"mark_spares: no spare in {spare_map}")
     lines = [line.rstrip("\n") for line in open(spare_list)]
     out = []
     marked = set()
