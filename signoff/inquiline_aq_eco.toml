@@ -3,15 +3,16 @@ name = "inquiline_aq_eco"
 design = "build/eco/design.json"
 patience = 4
 
-# Revision 2, a metal-only change of release 1.2's layout. The patched sources,
-# their synthesis and the changed layout sit in a copy under build/eco.
+# Revision 2, a metal-only change of the base layout (release 1.2.1: release
+# 1.2's RTL and constraints on the repeatable flow). The patched sources, their
+# synthesis and the changed layout sit in a copy under build/eco.
 [files]
 synth = "build/eco/rev2/build/inquiline_aq/1_synth.v"
 odb = "build/eco/rev2/build/inquiline_aq/6_eco.odb"
 gds = "build/eco/rev2/build/inquiline_aq/6_eco.gds"
 
 # FROZEN BASE
-# Cells, places, fill, pins and the clock tree are release 1.2's. Only the
+# Cells, places, fill, pins and the clock tree are the base's. Only the
 # nets that the change touches are routed again, on M2 to M4, so the masks
 # of V4 and above stay as they are.
 [frozen]
@@ -40,6 +41,37 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 28
+
+# RELEASED VIEWS
+# Every clean rebuild must equal the views committed for release 1.3.1
+# (Liberty figures within the command's tolerance).
+[[rebuilt]]
+committed = "views/1.3.1/revision_2/inquiline_aq.v"
+built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq.v"
+
+[[rebuilt]]
+committed = "views/1.3.1/revision_2/inquiline_aq.lef"
+built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq.lef"
+
+[[rebuilt]]
+committed = "views/1.3.1/revision_2/inquiline_aq_*.lib"
+built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_*.lib"
+
+[[rebuilt]]
+committed = "views/1.3.1/revision_2/inquiline_aq_*.sdc"
+built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_*.sdc"
+
+[[rebuilt]]
+committed = "views/1.3.1/revision_2/inquiline_aq_spares.txt"
+built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_spares.txt"
+
+[[rebuilt]]
+committed = "views/1.3.1/revision_2/inquiline_aq_placement.txt"
+built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_placement.txt"
+
+[[rebuilt]]
+committed = "views/1.3.1/revision_2/inquiline_aq_layers.txt"
+built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_layers.txt"
 
 # MODES
 [[mode]]
