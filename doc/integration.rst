@@ -6,31 +6,41 @@ ASAP7 layout with its abstract, timing models, netlist, parasitics, constraints
 and ring register map. Its ports, records, registers and resets are specified in
 the interface note. These notes give what the integrator needs beyond it.
 
-Every figure names its run. Release 1.3 is revision 2 of the block (STATUS bit 2
-for dropped beats, ID revision 2), made as a metal-only change of release 1.2's
-layout: the cells, their places, fill, pins and clock tree are release 1.2's, and
-only the masks M1, V1, M2, V2, M3, V3 and M4 differ. Its figures come from run
-R29, one ``make signoff`` from a clean clone that rebuilt release 1.2, signed it
-off, made the change and signed revision 2 off. Release 1.2 is run R26
-(8b08c49) and adds spare cells and an ECO stage to release 1.1 (run R22,
-ad6b48b), which had the same function, outline, pins and targets. Release 1.0 is
-run R18 (ee9a890). The outline and the pins have not changed since the outline
-was fixed at RTL freeze. Sections below that name R26 give release 1.2's
-figures. R29's rebuild and revision 2 move them by a few ps at most, and the
-README's table gives R29's.
+Every figure names its run. Release 1.3.1 is revision 2 of the block (STATUS bit
+2 for dropped beats, ID revision 2), made as a metal-only change of the base
+layout: the cells, their places, fill, pins and clock tree are the base's, and
+only the masks M1, V1, M2, V2, M3, V3 and M4 differ. The base is release 1.2.1:
+release 1.2's RTL and constraints on a flow that gives the same layout on every
+clean build (run record R30). Its figures come from run R31, one ``make
+signoff`` from a clean clone that built the base, signed it off, made the change
+and held both to the views committed from run R30. Revision 2 on this base
+misses hold at SS by 0.21 ps, so release 1.3.1 is not signed off, and release
+1.3 (R29) is the signed-off revision 2 until it is. Releases 1.0 (R18, ee9a890),
+1.1 (R22, ad6b48b) and 1.2 (R26, 8b08c49) are revision 1, and release 1.3 (R29,
+9fde45a) is revision 2 on R29's rebuild of release 1.2; all have the same
+outline, pins and targets, and none of their layouts can be rebuilt exactly from
+its commit (the README, section Release 1.3.1). The outline and the pins have
+not changed since the outline was fixed at RTL freeze. Sections below that name
+R26 give release 1.2's figures; R29's and R31's move them by a few ps at most,
+and the README gives both.
 
 Views
 -----
 
-``make views`` writes release 1.2's views into ``build/inquiline_aq/views/`` from
-the ECO stage's database, which is the one that sign-off judges. Release 1.3's
-views come from the changed layout, in ``build/eco/rev2/build/inquiline_aq/views/``
-(``make eco-layout``, which make signoff runs). ``views/manifest.txt`` names the
-run and commit of each file, and release 1.3's adds the revision. The run is
-the RUN variable of make's command line, and make signoff requires it. Views
-belong together only when every line of the manifest names the same run and
-commit. Release 1.2's views remain the base that a further metal change of
-revision 1 would start from.
+``make views`` writes the base's views into ``build/inquiline_aq/views/`` from
+the ECO stage's database, which is the one that sign-off judges, and ``make
+eco-layout`` writes revision 2's into ``build/eco/rev2/build/inquiline_aq/views/``
+from the changed layout (make signoff runs both). The views that show which
+layout was released are committed under ``views/1.3.1/base`` and
+``views/1.3.1/revision_2`` (``make release-views``, from run R30), and both
+sign-off configurations hold every clean rebuild to them: each file below but
+the parasitics, the GDS and the manifest must equal the rebuilt one, Liberty
+figures within the command's tolerance (the rebuilt check). The mask layer
+digests stand for the GDS. Each view's first line names the script that wrote
+it, and no compared view names a run or a date. ``manifest.txt`` names the
+run, the commit and the revision, the versions of the tools, the CPU and the
+thread count, and the SHA-256 of every view. A release's views belong together
+only when one manifest lists them all.
 
 .. list-table::
    :header-rows: 1
@@ -41,22 +51,32 @@ revision 1 would start from.
      - abstract with the outline, the signal pins on M4 and M5, the supply pins
        on M9, and the block's own shapes on M1 to M9 as obstructions
    * - inquiline_aq_func_slow.lib, inquiline_aq_func_fast.lib
-     - timing models in functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C)
+     - timing models in functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
+       each written in a session with only its own corner loaded
    * - inquiline_aq_shift_slow.lib, inquiline_aq_shift_fast.lib
      - timing models in shift mode at the same corners
    * - inquiline_aq.v
      - final netlist with the scan chains, without taps and fill
    * - inquiline_aq.spef
-     - parasitics extracted from the routed layout
+     - parasitics extracted from the routed layout (not committed)
    * - inquiline_aq.gds
-     - layout, with the SRAMs as empty cells
+     - layout, with the SRAMs as empty cells (not committed)
    * - inquiline_aq_func.sdc, inquiline_aq_shift.sdc
      - the block's constraints in both modes
    * - inquiline_aq_spares.txt
-     - every spare cell with its master, place, set and unit region; in release
-       1.3 also its use in revision 2 ("free" for an unused one)
+     - every spare cell with its master, place, set, unit region and use:
+       "free" in the base, and in revision 2 the function of each of the 11
+       spares that it uses
+   * - inquiline_aq_placement.txt
+     - every instance's name, master, place, orientation and status, sorted
+       (scripts/place_listing.tcl on the final database)
+   * - inquiline_aq_layers.txt
+     - for each layer and datatype of the GDS, the count and SHA-256 of its
+       shapes, flattened and sorted (scripts/gds_digest.py), so that two
+       streams of one layout compare although the file's header has a date
    * - manifest.txt
-     - run and commit of every file above
+     - run, commit, revision, tools, CPU, threads and the digest of every file
+       above (scripts/write_manifest.sh); committed, not compared
 
 Outline and pins
 ----------------
@@ -500,7 +520,7 @@ of its own on this release's database.
 
 Revision 2 is such a change (the plan, section Metal-only ECO). Its RTL and
 bench changes are patches in eco/, and eco/map_spares.tcl and
-eco/route_changed.py make it on release 1.2's final database. It uses 11 spare
+eco/route_changed.py make it on the base's final database. It uses 11 spare
 cells and rewires two base gates:
 
 .. list-table::
@@ -550,9 +570,15 @@ Estimates and checks not run
 * DRC ran on 48 of the die's 240 windows. LVS traces metal to cell pins without
   device extraction. The kit's SRAMs have no layout, so the GDS holds them as
   empty cells.
-* Hold (+1.3 ps at SS, +3.4 ps at FF in revision 2, R29) passes with little
-  margin inside the block, so a top that reads the block flat should expect
-  hold inside the block to need the few ps that flat timing across a hierarchy
-  can cost.
-* The timing models were compared with flat timing on release 1.2's views
-  (R26), not on revision 2's.
+* Hold passes with little margin inside the block: +1.3 ps at SS and +3.4 ps
+  at FF in release 1.3's revision 2 (R29), +0.37 ps at SS and +4.15 ps at FF in
+  release 1.3.1's base (R31). Release 1.3.1's revision 2 misses hold at SS by
+  0.21 ps on scan_in[5] (R31), and is not signed off. A top that reads the
+  block flat should expect hold inside the block to need the few ps that flat
+  timing across a hierarchy can cost.
+* The timing models of release 1.3.1's revision 2 were compared with flat
+  timing on R30's build (scripts/compare_views.tcl, every port group, both
+  modes, SS and FF): the models read at most 1.9 ps more slack than flat
+  timing, in every group. Flat timing reads hold at SS in the scan group as
+  -0.2 ps in func mode, the miss above. The base's models were not compared;
+  release 1.2's were (R26, within 1.9 ps).

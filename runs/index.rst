@@ -370,3 +370,39 @@ Liberty are estimates.
      - 51,874 (906 hold cells); revision 2: 0 cells added, removed, moved or resized, 11 spares used, 28 nets rerouted on M1 to M4
      - 56.39% (56.08% without spares)
      - r29_release.rst
+   * - R30
+     - 1a7728c (clean clone, make release-views RUN=R30); views committed in 5196768
+     - 12
+     - the repeatable flow: three repeats of placement, clock tree and global route identical at every step; base and revision 2 built, views of release 1.3.1; slack check alone: revision 2 misses hold at SS
+     - +36.5 (both)
+     - 0
+     - +0.37 (SS), +4.15 (FF) base; -0.21 (SS), +4.16 (FF) revision 2
+     - 0
+     - not run
+     - 51,878 (907 hold cells); revision 2: 0 cells added, removed, moved or resized, 11 spares used, 28 nets rerouted on M1 to M4
+     - 56.39% (56.08% without spares)
+     - r30_repeatable_flow.rst
+   * - R31
+     - 5196768 (clean clone, make signoff RUN=R31); release run of 1.3.1
+     - 12
+     - base SIGNOFF PASS (30 passed, rebuilt included) with every own check; revision 2 SIGNOFF FAIL on slack alone, rebuilt and every own check passing; databases equal R30's byte for byte
+     - +36.5 (both)
+     - 0
+     - +0.37 (SS), +4.15 (FF) base; -0.21 (SS), +4.16 (FF) revision 2; both modes
+     - 0
+     - 0 (22,121 in rules that stock blocks also break, 48 of 240 windows)
+     - 51,878 (907 hold cells); revision 2 as in R30
+     - 56.39% (56.08% without spares)
+     - r31_release.rst
+   * - R32
+     - runs/r32_eco_hold_trial.patch on 5196768's ECO stage, on R30's 6_final
+     - 12
+     - trial of the ECO stage judging hold at SS: one hold cell; slack check alone on the base and on revision 2 made on it
+     - +36.2 (both)
+     - 0
+     - +23.4 (SS), +4.87 (FF), base and revision 2
+     - 0
+     - not run
+     - 51,879 (one hold cell added)
+     - not run
+     - r32_eco_hold_trial.rst

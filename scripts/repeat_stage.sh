@@ -7,7 +7,9 @@
 # the end. Prints one line a step and exits non-zero if any step differs.
 #   scripts/repeat_stage.sh STAGE START_BUILD OUT [RUNS] [THREADS]
 # STAGE is place, cts or groute; START_BUILD a build folder that holds the
-# stage's input database, its reports and the Liberty copies.
+# stage's input database, its reports and the Liberty copies. With
+# REPEAT_COMPARE_ONLY=1 the runs already in OUT are compared again. The
+# stage's output database is compared as a step of its own (final).
 set -u
 stage=$1; start=$(realpath "$2"); out=$3; runs=${4:-3}; threads=${5:-8}
 root=$(pwd)
@@ -19,6 +21,7 @@ case $stage in
 esac
 [ -f "$start/$input" ] || { echo "repeat_stage: $start/$input missing"; exit 2; }
 mkdir -p "$out"; out=$(realpath "$out")
+if [ "${REPEAT_COMPARE_ONLY:-}" != 1 ]; then
 for i in $(seq 1 "$runs"); do
   dir=$out/run$i
   rm -rf "$dir"; mkdir -p "$dir/build/inquiline_aq/reports"
@@ -30,14 +33,18 @@ for i in $(seq 1 "$runs"); do
     openroad -exit -no_init -threads "$threads" "$script" > stage.log 2>&1; echo $? > stage.rc) &
 done
 wait
+fi
 failed=0
 for i in $(seq 1 "$runs"); do
   if [ "$(cat "$out/run$i/stage.rc")" != 0 ]; then echo "run$i: stage failed, see $out/run$i/stage.log"; failed=1; fi
 done
 [ $failed = 0 ] || exit 1
-# Listing and netlist of every step's database, side by side
+# Listing and netlist of every step's database and of the output, side by side
 for i in $(seq 1 "$runs"); do
-  for db in "$out/run$i"/build/inquiline_aq/steps/*.odb; do
+  steps=$out/run$i/build/inquiline_aq/steps
+  mkdir -p "$steps"
+  cp "$out/run$i/build/inquiline_aq/$tag.odb" "$steps/final.odb" || { echo "run$i: no $tag.odb"; exit 1; }
+  for db in "$steps"/*.odb; do
     base=${db%.odb}
     cat > "$base.tcl" <<TCL
 read_db $db
@@ -49,6 +56,11 @@ TCL
   wait
 done
 differ=0
+count=$(ls "$out/run1"/build/inquiline_aq/steps/*.odb | wc -l)
+if [ "$count" -lt 2 ]; then
+  echo "run1: no step databases (was FLOW_STEP_DUMPS honoured?)"
+  differ=1
+fi
 for db in "$out/run1"/build/inquiline_aq/steps/*.odb; do
   step=$(basename "${db%.odb}")
   line="$step:"

@@ -19,25 +19,43 @@ green. The spare cells are white, and the 11 that revision 2 uses are black
 inside their sets. The six SRAMs are the hatched boxes. Hold cells and the
 clock tree are left grey.
 
-**Status: release 1.3 (revision 2), signed off.** Revision 2 adds STATUS bit 2,
-set when a pixel beat is dropped because no frame is open, and reads ID
-0x41510200 (revision field 2). It is made as a metal-only ECO of release 1.2's
-layout: cells, places, fill, pins and the clock tree are release 1.2's, 11
-spare cells take the new logic, and only the 28 nets whose pins moved are
-routed again, on M2 to M4. One `make signoff RUN=R29` from a clean checkout of
-9fde45a (run R29) rebuilt release 1.2's database and signed it off with
-signoff/inquiline_aq.toml as before, then made the change and signed revision 2
-off with signoff/inquiline_aq_eco.toml. Both gave `SIGNOFF PASS`, and every own
-check passed on both databases. Release 1.2 is 8b08c49 (run R26), release 1.1
-ad6b48b (run R22) and release 1.0 ee9a890 (run R18), each buildable from its
-commit. Release 1.2's RTL, constraints and flow scripts are unchanged, so that
-make still rebuilds the database that the change starts from.
+**Status: release 1.3.1 is not signed off.** Its base, release 1.2.1
+(release 1.2's RTL and constraints built by a flow that now gives the same
+layout on every clean build), is signed off with every own check. Revision 2 made
+on that base misses hold at SS by 0.21 ps, on a scan input whose margin in the
+base is +0.37 ps, so its configuration fails the slack check. Release 1.3
+(9fde45a, run R29) stays the signed-off revision 2, made on R29's rebuild of
+release 1.2. The views of both layouts of release 1.3.1 (netlists, abstracts,
+timing models, SDCs, spare lists, placement listings and mask layer digests)
+are committed under views/1.3.1 from run R30, and both sign-off
+configurations hold every clean rebuild to them. One `make signoff RUN=R31`
+from a clean checkout of 5196768 (run R31) rebuilt both layouts, and the
+rebuilt check passed for both. A change of the ECO stage that repairs that
+hold miss was tried on R30's database (run R32) and is not yet in the flow.
+
+Revision 2 adds STATUS bit 2, set when a pixel beat is dropped because no frame
+is open, and reads ID 0x41510200 (revision field 2). It is a metal-only change:
+cells, places, fill, pins and the clock tree are the base's, 11 spare cells
+take the new logic, and only the 28 nets whose pins moved are routed again, on
+M2 to M4.
+
+Earlier layouts cannot be rebuilt exactly. Releases 1.0 (ee9a890, run R18), 1.1
+(ad6b48b, R22), 1.2 (8b08c49, R26) and 1.3 (9fde45a, R29) were placed with the
+placer's optimize_mirroring, which flips one cell or the other of a pair of
+equal nets depending on memory addresses, so a rebuild of any of those commits
+can flip different cells and part from there (shown for release 1.2 only).
+R29's rebuild of release 1.2 differs from R26's in the orientation of four port
+buffers after placement, and from there in 55 hold buffers at global route
+against 51, setup +27.3 ps against +35.7 ps and 906 hold cells against 902.
+Release 1.3's cells, places, fill, pins and clock tree are therefore those of
+R29's rebuild, not of the layout released as 1.2.
 
 ## Targets and measured results
 
-Every figure is of revision 2 (release 1.3) from run R29 (9fde45a, `make
-signoff` from a clean clone) unless the row names another run; runs/index.rst
-has every run. SRAM timing and power rest on typical-only views, so those
+Every figure is of revision 2 as released in 1.3 (run R29, 9fde45a, `make
+signoff` from a clean clone), the last revision 2 signed off, unless the row
+names another run. Release 1.3.1's figures are in its section below;
+runs/index.rst has every run. SRAM timing and power rest on typical-only views, so those
 figures are estimates.
 
 | target | specification | measured | run |
@@ -66,7 +84,78 @@ figures are estimates.
 | slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R29 (9fde45a) |
 | scan chains | 8, flushed | 9,010 flops (46 spare flops among them, 2 now in use) pass the shift simulation on the final database, in the order that the tree stage recorded | R29 (9fde45a) |
 | four-state reset check | no control output unknown | 708 samples, none unknown, on the patched RTL | R29 (9fde45a) |
-| timing models against flat timing | agree | within 1.9 ps in every port group, SS and FF, both modes (release 1.2's views; not run on revision 2's) | R26 (8b08c49) |
+| timing models against flat timing | agree | within 1.9 ps in every port group, SS and FF, both modes (release 1.2's views); the same for release 1.3.1's revision 2 (R30) | R26 (8b08c49), R30 (1a7728c) |
+
+## Release 1.3.1: a flow that rebuilds the released layout
+
+R26 and R29 built the same commit content and parted at placement, where four
+port buffers came out with the opposite orientation. The placer's
+optimize_mirroring visits nets from a hash table keyed by their addresses and
+sorts them by length with an unstable sort, so among nets of equal length the
+order, and with it which cell of a pair is flipped, follows the memory layout
+of the process. Run three times side by side from one database, the old
+placement stage gave three different placements (4 and 11 instances apart).
+flow/mirror.tcl now flips cells for wire length in an order that the design
+fixes (longest net first, then by name), at placement and after the clock
+tree. It flips 12,493 and 13,964 cells, where the command flipped 12,492 or
+12,493 and 13,963. scripts/repeat_stage.sh then ran the placement, clock tree
+and global-route stages three times each from one checkpoint at 8 threads, and
+every step (listing, netlist and guides) and every database came out
+identical. Two clean runs, R30 and R31, gave byte-identical databases from
+synthesis to the ECO stage's, so detailed routing and finishing repeat too, and
+R31's views equal R30's. runs/r30_repeatable_flow.rst has the evidence, and
+runs/r31_routed.png and runs/r31_placed.png show R31's base. The runs record
+the versions of Yosys, OpenROAD, OpenSTA, KLayout, Verilator and Icarus
+Verilog, the CPU and the thread count (scripts/tool_versions.sh), and so does
+each views manifest. R26 and R29 recorded none of these.
+
+The views that show which layouts were released are committed under
+views/1.3.1/base and views/1.3.1/revision_2 (`make release-views`, from R30):
+netlist, abstract, the four timing models, both SDCs, the spare list with the
+spares in use marked, a placement listing of every instance
+(scripts/place_listing.tcl) and a digest of each mask layer's shapes in the
+GDS (scripts/gds_digest.py). Each names the script that wrote it; the
+manifest, which is not compared, names the run, the commit, the revision and
+the tools. Both configurations list them under [[rebuilt]], so a clean build
+passes only if it gives these views again. With the base's rebuilt check
+passing, the [frozen] start of the metal-only change is the released base.
+
+Revision 2 on the base misses hold at SS. The worst hold path is a scan input
+(scan_in[5]) into a context flop's scan input, whose budget counts from the
+register at the mean clock arrival. It holds by +0.37 ps in the base; the
+metal change moves clock arrivals by fractions of a ps, sign-off then takes
+another register 0.6 ps earlier, and the path misses by 0.21 ps. The ECO stage
+had read the constraints before the parasitics, which chose a register that
+read the worst hold at SS as +9.6 ps, and it judged hold only at FF, so it
+left the path alone. Run R32 tried the stage with both fixed
+(runs/r32_eco_hold_trial.patch) on R30's database: one hold cell, hold at SS
++23.4 ps in the base and in revision 2, setup +36.2 ps, hold at FF +4.87 ps.
+It changes the base layout, so it waits for clean runs of its own and new
+views.
+
+Targets of release 1.3.1, each from the run it names (R30 and R31 at 8
+threads on an AMD EPYC of 15 cores):
+
+| figure | release 1.3 (R29) | release 1.3.1 |
+|---|---|---|
+| placement, clock tree and global-route stages, three times from one checkpoint | not tried; R26 and R29 part at placement | identical at every step and byte for byte (repeats on R29's and R30's checkpoints) |
+| two clean builds of one commit | R26 and R29 differ from placement on | R30 and R31 byte-identical from synthesis to the ECO stage's database |
+| clean rebuild against committed views | no views committed | `rebuilt` passes for both configurations (R31 against R30's views, 11 of 11 items each) |
+| sign-off of the base | SIGNOFF PASS, every own check (R26; R29's rebuild) | SIGNOFF PASS, 30 passed, every own check (R31) |
+| sign-off of revision 2 | SIGNOFF PASS, every own check | SIGNOFF FAIL: slack, hold -0.21 ps at SS; 30 other checks and every own check pass (R31) |
+| cells added, removed, moved, resized; nets changed and rerouted; masks changed | 0 each; 28 and 28; M1 to M4, V1 to V3 | 0 each; 28 and 28; M1 V1 M2 V2 M3 V3 M4, M5 and up (M8 and M9 among them) kept (R31) |
+| setup at SS, hold at SS and FF (extracted, both modes) | +27.3, +1.3, +3.4 ps | base +36.5, +0.37, +4.15 ps; revision 2 +36.5, -0.21, +4.16 ps (R31) |
+| new paths of revision 2 (setup at SS, hold at FF) | +318.8 and +13.9 ps at worst | +312.3 and +14.9 ps at worst, resp_data_q[2] (flat timing on R30) |
+| timing models of revision 2 against flat timing | not run | every port group, both modes, SS and FF: the models read at most 1.9 ps more slack (R30) |
+| power split | not run on R29 | base 43.751 mW: clock 5.125, registers 5.688, logic 6.367, SRAMs 26.572 mW, spares 0.063 mW; revision 2 +0.5 uW, the same in every group (R31) |
+| tool versions, CPU model, thread count in the record and manifest | not given | given (R30, R31 records; views/1.3.1 manifests) |
+| review rows RV2-1 and RV2-2 timed by the bench | not timed | not timed: the patched bench is release 1.3's, unchanged |
+
+runs/signoff.csv holds both configurations' figures from R31 (ed5e863).
+`signoff run --release` on R31's build at that commit gives `SIGNOFF PASS
+inquiline_aq: 31 passed` with the rebuilt and record checks, and `SIGNOFF FAIL
+inquiline_aq_eco: 31 passed; failed: slack` for revision 2. The base's own
+checks and revision 2's all passed in R31 (runs/r31_release.rst).
 
 ## Release 1.3: revision 2 as a metal-only ECO
 
@@ -100,12 +189,15 @@ Every figure of the table below is from run R29 (9fde45a) unless it names R26
 | clock tree pins, IR drop, power | 50.9 / 47.2 ps, 1.38%, 43.75 mW (R29's rebuild) | 51.0 / 47.3 ps, 1.38% / 0.88%, 43.75 mW (+0.2 uW) |
 
 R29's rebuild of release 1.2 is not bit-identical to R26's: the two databases
-part at global routing, where the timing repair inserted 55 hold buffers
+part at placement, where four port buffers were flipped the other way (run
+record R30), and the repair at global route then inserted 55 hold buffers
 against R26's 51, so its figures differ by a few ps (above). Both pass. The
 worst hold at SS, the scan input of chain 5 into a context flop, lost 0.5 ps
-with the change (+1.8 to +1.3 ps): the path is not changed, and a new wire's
-coupling nearby moves it. Both configurations' figures are recorded in
-runs/signoff.csv from R29 (706783d), and `signoff run --release` passed on R29's
+with the change (+1.8 to +1.3 ps). Its path is not changed; R31 showed that
+such a port path moves when sign-off takes another register at the mean clock
+arrival as reference, and that is the likelier cause here than the coupling
+of a new wire, which this record first gave. Both configurations' figures are recorded in
+runs/signoff.csv from R29 (706783d; R31's replaced them in ed5e863), and `signoff run --release` passed on R29's
 build at that commit for both (`SIGNOFF PASS inquiline_aq: 30 passed`,
 `SIGNOFF PASS inquiline_aq_eco: 31 passed`, the record check included).
 
@@ -179,10 +271,13 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
 | `make place` | synthesis, floorplan, power grid, scan, slices, global placement |
 | `make groute` | clock tree, then global routing with repairs (5_1_groute.odb) |
 | `make signoff RUN=name` | the full flow from a clean checkout through detailed routing, the ECO stage and GDS, the hand-off views and the placement picture, then `signoff run` with every check and the project's own checks (floorplan and cells as placed, SLVT share, spare sets and scan chains on the final database, slices on the routed database, scan shift and clock report on the final database, the own checks' bad inputs including the clock report's, four-state reset check); then `make eco-signoff` for revision 2; the run's name goes into the views' manifests |
-| `make eco-layout` | revision 2: the patches of eco/ applied to a copy of the sources under build/eco/rev2, its synthesis, the spare mapping and the route of the changed nets on release 1.2's final database, GDS, views and placement picture |
+| `make eco-layout` | revision 2: the patches of eco/ applied to a copy of the sources under build/eco/rev2, its synthesis, the spare mapping and the route of the changed nets on the base's final database, GDS, views and placement picture |
 | `make eco-signoff` | `make eco-layout`, then `signoff run signoff/inquiline_aq_eco.toml` and the own checks on the changed layout and the patched RTL |
 | `make eco-bench` | `signoff run` of lock, design and the patched bench of revision 2 |
-| `make views` | hand-off views: abstract, timing models per mode (func, shift) and corner (SS, FF), netlist, SPEF, GDS, SDC, the list of spare cells, manifest (`RUN=name` puts the run's name in it) |
+| `make views` | hand-off views: abstract, timing models per mode (func, shift) and corner (SS, FF), netlist, SPEF, GDS, SDC, the list of spare cells, placement listing, mask layer digests, manifest with the run's name (`RUN=name`), commit, tools and machine |
+| `make release-views RELEASE=1.3.1` | the views of the base and of revision 2 copied into views/RELEASE for committing; both configurations' [[rebuilt]] entries hold every rebuild to them |
+| `scripts/repeat_stage.sh STAGE START OUT 3 8` | runs the place, cts or groute stage three times side by side from one build folder, with a database after each step, and compares each step's placement listing, netlist and guides |
+| `scripts/tool_versions.sh THREADS` | tool versions, CPU model, cores and thread count, as the manifests and run records give them |
 | `make clock-report` | clock arrivals, skew, branch offsets, slew at every tree pin and buffer counts, at SS and FF in both modes |
 | `make eco-trial ROUTED=folder` | the ECO stage on a copy of a routed build's database, under scratch constraints with core_clk shorter by `ECO_TRIAL_SHORTER` ps (20 unless set), with its figures and a net-by-net wire comparison |
 | `scripts/hold_diagnosis.tcl` | every hold cell of a database by the path it repairs (run R20) |
@@ -203,18 +298,29 @@ their inputs changes.
 
 ## Open items
 
-Nothing stands in signoff/pending: on R29 no check of the sign-off command and
-no own check of make signoff fails, in either configuration. What remains open:
+Nothing stands in signoff/pending. On R31 the base's configuration and every
+own check pass; revision 2's configuration fails one check, slack. What
+remains open:
 
-- Hold margin: revision 2 passes hold by +1.3 ps at SS (the scan input of
-  chain 5 into a context flop; +1.8 ps on R29's rebuild of release 1.2, moved by
-  the coupling of a new wire nearby) and +3.4 ps at FF, against R22's +5.3 ps.
-  Both are inside the 8 ps uncertainty. A top that reads the block flat should
-  leave the few ps that flat timing across a hierarchy can cost.
-- The flow does not repeat exactly: R29's rebuild of release 1.2 at the same
-  commit content and thread count parts from R26 at global route (55 hold
-  buffers against 51), with setup +27.3 ps against +35.7 ps. The cause, a
-  repair step whose result depends on more than its inputs, was not found.
+- Revision 2 on the base of release 1.3.1 misses hold at SS by 0.21 ps, in func
+  and shift mode, on scan_in[5] into u_context.g_stream[9].param_q[7]/SI (R31).
+  The base holds the same path by +0.37 ps. The ECO stage read the constraints
+  before the parasitics and judged hold at FF only, so it saw +9.6 ps and left
+  the path alone. runs/r32_eco_hold_trial.patch reads them after and judges SS
+  too; on R30's database it added one hold cell and gave +23.4 ps at SS in the
+  base and in revision 2 (R32, slack check only). It changes the base, so
+  it needs two clean runs of its own and new views before release 1.3.1 can be
+  signed off. Release 1.3 (R29) is the signed-off revision 2 until then.
+- Hold at FF is +4.15 ps in the base (R31), inside the 8 ps uncertainty. A top
+  that reads the block flat should leave the few ps that flat timing across a
+  hierarchy can cost.
+- The stages were repeated three times from one checkpoint and two clean runs
+  compared on one machine at 8 threads only. Another thread count or another
+  CPU was not tried, and the committed views hold every rebuild to this
+  machine's result.
+- The flow's repair stages still read the constraints with both corners
+  loaded, so the register at the mean arrival that they count port budgets
+  from differs from sign-off's by a fraction of a ps (R32).
 - Revision 2's bench times dropped beats only from an empty input queue and
   starts each write from an idle node, so the queued latency (3 + p edges) and
   the one-edge-late request after a finished access (review rows RV2-1 and
@@ -237,7 +343,7 @@ no own check of make signoff fails, in either configuration. What remains open:
   tree copies account for.
 - The core_clk tree keeps its 10 levels, and the free registers' tree and the
   clock gates' tree part at the clock pin, so paths between them get no
-  pessimism back (R20). Most of the 902 hold cells sit on such paths.
+  pessimism back (R20). Most of the 907 hold cells sit on such paths.
 - The ECO stage's edits were shown on two failing inputs, each made by
   shortening core_clk (R25 on R22, R27 on R26). Its hold repair ran only in a
   repairs-only session (R25), and its slew and capacitance repair and its
