@@ -295,6 +295,7 @@ their inputs changes.
 - doc/design_review.rst: faults found in the plan and their fixes
 - doc/integration.rst: hand-off views, outline, pins, supply, clocks and test
 - runs/: the table of runs and a record of each run that decided something
+- views/1.3.1: the released views of the base and of revision 2, which every rebuild must give again
 
 ## Open items
 
