@@ -42,7 +42,8 @@ The trial
 runs/r32_eco_hold_trial.patch changes the ECO stage: the constraints are read
 after the parasitics, hold is judged at SS and at FF, and hold under the
 stage's 2 ps margin is repaired even where nothing fails. The stage ran on a
-copy of R30's 6_final.odb at 4 threads, beside run R31:
+copy of R30's 6_final.odb at 4 threads, beside run R31, on the machine and
+tools of R30's record:
 
 .. code-block:: text
 
