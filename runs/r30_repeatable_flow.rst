@@ -207,3 +207,7 @@ In every port group the model reads at most 1.9 ps more slack than flat
 timing, never less (``compare_views: every group within 5.0 ps`` in all four).
 The resets group has no hold figure in either view, since its hold is false by
 constraint.
+
+This record has no layout picture of its own: R31 rebuilt R30's databases
+byte for byte, so runs/r31_routed.png and runs/r31_placed.png show R30's
+layout too.

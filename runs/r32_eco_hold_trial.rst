@@ -94,3 +94,7 @@ stage as committed, and the patch changes the base layout (one hold cell, two
 nets routed again), so its views must come from new clean runs. The detailed
 route of two nets took 28 minutes beside R31's own detailed route; it routes
 the whole block's first pass again.
+
+The trial has no layout picture: it adds one hold cell to R30's layout
+(runs/r31_routed.png shows the same database without it), and its database
+stays outside the repository.

@@ -23,7 +23,8 @@ clock tree are left grey.
 (release 1.2's RTL and constraints built by a flow that now gives the same
 layout on every clean build), is signed off with every own check. Revision 2 made
 on that base misses hold at SS by 0.21 ps, on a scan input whose margin in the
-base is +0.37 ps, so its configuration fails the slack check. Release 1.3
+base is +0.37 ps, so its configuration failed the slack check in R31 (the
+miss now stands in signoff/pending, which makes it SIGNOFF OPEN). Release 1.3
 (9fde45a, run R29) stays the signed-off revision 2, made on R29's rebuild of
 release 1.2. The views of both layouts of release 1.3.1 (netlists, abstracts,
 timing models, SDCs, spare lists, placement listings and mask layer digests)
@@ -133,23 +134,23 @@ left the path alone. Run R32 tried the stage with both fixed
 It changes the base layout, so it waits for clean runs of its own and new
 views.
 
-Targets of release 1.3.1, each from the run it names (R30 and R31 at 8
-threads on an AMD EPYC of 15 cores):
+Targets of release 1.3.1, each from the run and commit in its last column (all
+at 8 threads on an AMD EPYC of 15 cores; R32 is the trial of the repair):
 
-| figure | release 1.3 (R29) | release 1.3.1 |
-|---|---|---|
-| placement, clock tree and global-route stages, three times from one checkpoint | not tried; R26 and R29 part at placement | identical at every step and byte for byte (repeats on R29's and R30's checkpoints) |
-| two clean builds of one commit | R26 and R29 differ from placement on | R30 and R31 byte-identical from synthesis to the ECO stage's database |
-| clean rebuild against committed views | no views committed | `rebuilt` passes for both configurations (R31 against R30's views, 11 of 11 items each) |
-| sign-off of the base | SIGNOFF PASS, every own check (R26; R29's rebuild) | SIGNOFF PASS, 30 passed, every own check (R31) |
-| sign-off of revision 2 | SIGNOFF PASS, every own check | SIGNOFF FAIL: slack, hold -0.21 ps at SS; 30 other checks and every own check pass (R31) |
-| cells added, removed, moved, resized; nets changed and rerouted; masks changed | 0 each; 28 and 28; M1 to M4, V1 to V3 | 0 each; 28 and 28; M1 V1 M2 V2 M3 V3 M4, M5 and up (M8 and M9 among them) kept (R31) |
-| setup at SS, hold at SS and FF (extracted, both modes) | +27.3, +1.3, +3.4 ps | base +36.5, +0.37, +4.15 ps; revision 2 +36.5, -0.21, +4.16 ps (R31) |
-| new paths of revision 2 (setup at SS, hold at FF) | +318.8 and +13.9 ps at worst | +312.3 and +14.9 ps at worst, resp_data_q[2] (flat timing on R30) |
-| timing models of revision 2 against flat timing | not run | every port group, both modes, SS and FF: the models read at most 1.9 ps more slack (R30) |
-| power split | not run on R29 | base 43.751 mW: clock 5.125, registers 5.688, logic 6.367, SRAMs 26.572 mW, spares 0.063 mW; revision 2 +0.5 uW, the same in every group (R31) |
-| tool versions, CPU model, thread count in the record and manifest | not given | given (R30, R31 records; views/1.3.1 manifests) |
-| review rows RV2-1 and RV2-2 timed by the bench | not timed | not timed: the patched bench is release 1.3's, unchanged |
+| figure | release 1.3 (R29, 9fde45a) | release 1.3.1 | run (commit) of release 1.3.1's figure |
+|---|---|---|---|
+| placement, clock tree and global-route stages, three times from one checkpoint | not tried; R26 and R29 part at placement | identical at every step and byte for byte (repeats on R29's and R30's checkpoints) | repeats at d196282, place and global route from R29's build, clock tree from the first place repeat; old flow at f92acda |
+| two clean builds of one commit | R26 and R29 differ from placement on | R30 and R31 byte-identical from synthesis to the ECO stage's database | R30 (1a7728c), R31 (5196768) |
+| clean rebuild against committed views | no views committed | `rebuilt` passes for both configurations (R31 against R30's views, 11 of 11 items each) | R31 (5196768) against R30 (1a7728c) |
+| sign-off of the base | SIGNOFF PASS, every own check (R26; R29's rebuild) | SIGNOFF PASS, 30 passed, every own check (R31) | R31 (5196768) |
+| sign-off of revision 2 | SIGNOFF PASS, every own check | SIGNOFF FAIL: slack, hold -0.21 ps at SS; 30 other checks and every own check pass (R31) | R31 (5196768) |
+| cells added, removed, moved, resized; nets changed and rerouted; masks changed | 0 each; 28 and 28; M1 to M4, V1 to V3 | 0 each; 28 and 28; M1 V1 M2 V2 M3 V3 M4, M5 and up (M8 and M9 among them) kept (R31) | R31 (5196768) |
+| setup at SS, hold at SS and FF (extracted, both modes) | +27.3, +1.3, +3.4 ps | base +36.5, +0.37, +4.15 ps; revision 2 +36.5, -0.21, +4.16 ps (R31) | R31 (5196768) |
+| new paths of revision 2 (setup at SS, hold at FF) | +318.8 and +13.9 ps at worst | +312.3 and +14.9 ps at worst, resp_data_q[2] (flat timing on R30) | R30 (1a7728c) |
+| timing models of revision 2 against flat timing | not run | every port group, both modes, SS and FF: the models read at most 1.9 ps more slack (R30) | R30 (1a7728c) |
+| power split | not run on R29 | base 43.751 mW: clock 5.125, registers 5.688, logic 6.367, SRAMs 26.572 mW, spares 0.063 mW; revision 2 +0.5 uW, the same in every group (R31) | R31 (5196768) |
+| tool versions, CPU model, thread count in the record and manifest | not given | given (R30, R31 records; views/1.3.1 manifests) | R30 (1a7728c), R31 (5196768) |
+| review rows RV2-1 and RV2-2 timed by the bench | not timed | not timed: the patched bench is release 1.3's, unchanged | (no run) |
 
 runs/signoff.csv holds both configurations' figures from R31 (ed5e863).
 `signoff run --release` on R31's build at that commit gives `SIGNOFF PASS
@@ -299,9 +300,10 @@ their inputs changes.
 
 ## Open items
 
-Nothing stands in signoff/pending. On R31 the base's configuration and every
-own check pass; revision 2's configuration fails one check, slack. What
-remains open:
+signoff/pending holds two rows, revision 2's hold at SS in func and shift
+mode (-0.21 ps, R31), so the revision's configuration now ends SIGNOFF OPEN
+rather than FAIL; nothing else stands there. On R31 the base's configuration
+and every own check pass. What remains open:
 
 - Revision 2 on the base of release 1.3.1 misses hold at SS by 0.21 ps, in func
   and shift mode, on scan_in[5] into u_context.g_stream[9].param_q[7]/SI (R31).
