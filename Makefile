@@ -22,7 +22,7 @@ SDC := constraints/func.sdc
 .PHONY: all synth floorplan place cts groute route final gds eco signoff early bench check check-faults xcheck scan-shift scan-shift-fault ci ci-bench clean FORCE \
   check-placed check-final check-slices-routed scan-shift-final clock-report check-faults-routed views run-name eco-trial \
   release-views eco-source eco-synth eco-layout eco-signoff eco-bench eco-check-placed eco-check-final eco-check-slices \
-  eco-scan-shift eco-clock-report eco-xcheck
+  eco-scan-shift eco-clock-report eco-xcheck compare-views eco-compare-views
 .DELETE_ON_ERROR:
 
 all: gds views
@@ -44,6 +44,15 @@ $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib.gz
 $(LIB_DIR)/%.lib: $(KIT_LIB_DIR)/%.lib
 	@mkdir -p $(LIB_DIR)
 	cp $< $@
+
+# In the kit's clock gates, the falling arc of CLK to GCLK carries the
+# condition ENA or SE. OpenSTA drops the unconditional arc once that condition
+# is held true, so a gate with SE at 1 (shift mode) would pass no rising edge
+# and its registers would go untimed. The copies drop that condition, which
+# the sign-off timing does as well; the recipe fails if no gate is found.
+$(LIB_DIR)/asap7sc7p5t_SEQ_%.lib: $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_%.lib
+	@mkdir -p $(LIB_DIR)
+	perl -0pe '$$n += s/(timing_type : combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";\s*/$$1/g; END { exit($$n ? 0 : 1) }' $< > $@
 
 # INPUT HASHES
 # A stamp holds the hash of a stage's inputs and is rewritten only when that
@@ -203,7 +212,7 @@ views: $(VIEWS)/manifest.txt
 # views/RELEASE/base and views/RELEASE/revision_2 and committed. Both sign-off
 # configurations hold every clean rebuild to them ([[rebuilt]]). The
 # parasitics and the GDS stay uncommitted; the manifest names the run.
-RELEASE ?= 1.3.1
+RELEASE ?= 1.3.2
 RELEASED_VIEWS := $(DESIGN).v $(DESIGN).lef $(foreach m,func shift,$(foreach c,slow fast,$(DESIGN)_$(m)_$(c).lib)) \
   $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_spares.txt $(DESIGN)_placement.txt $(DESIGN)_layers.txt manifest.txt
 
@@ -306,7 +315,7 @@ eco-layout: $(ECO_BUILD)/6_eco.gds $(ECO_VIEWS)/manifest.txt $(ECO_BUILD)/report
 # The revision's own checks: placement and floorplan, the final database with
 # its used spares, slices, scan shift, the clock report and the four-state run
 # of the patched RTL
-ECO_CHECKS := eco-check-placed eco-check-final eco-check-slices eco-scan-shift eco-clock-report eco-xcheck
+ECO_CHECKS := eco-check-placed eco-check-final eco-check-slices eco-scan-shift eco-clock-report eco-compare-views eco-xcheck
 
 eco-check-placed:
 	$(call eco_stage,check_floorplan,$(OPENROAD) scripts/check_floorplan.tcl)
@@ -325,6 +334,9 @@ eco-clock-report:
 	$(call eco_stage,clock_report_func_fast,env MODE=func CORNER=fast $(OPENROAD) scripts/clock_report.tcl)
 	$(call eco_stage,clock_report_shift_slow,env MODE=shift CORNER=slow $(OPENROAD) scripts/clock_report.tcl)
 	$(call eco_stage,clock_report_shift_fast,env MODE=shift CORNER=fast $(OPENROAD) scripts/clock_report.tcl)
+
+eco-compare-views: eco-layout
+	$(call eco_stage,compare_views,bash scripts/compare_views.sh)
 
 eco-xcheck: $(ECO_TREE)/design.json
 	$(call eco_stage,xcheck,bash tests/xcheck/run.sh)
@@ -350,7 +362,7 @@ eco-signoff: eco-layout
 # The run's name goes into the views' manifest beside the commit, so a
 # sign-off run must be given one (make signoff RUN=R20).
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-placed check-final check-slices-routed scan-shift-final clock-report check-faults-routed xcheck
+OWN_CHECKS := check-placed check-final check-slices-routed scan-shift-final clock-report compare-views check-faults-routed xcheck
 RUN ?=
 export RUN
 
@@ -384,8 +396,13 @@ clock-report: $(BUILD)/6_eco.odb
 	$(call run_stage,clock_report_shift_slow,env MODE=shift CORNER=slow $(OPENROAD) scripts/clock_report.tcl)
 	$(call run_stage,clock_report_shift_fast,env MODE=shift CORNER=fast $(OPENROAD) scripts/clock_report.tcl)
 
-# The clock report's fault case needs the routed database, so it runs here and
-# not in CI
+# The timing models against flat timing on the same database, every port
+# group in both modes at SS and FF
+compare-views: views
+	$(call run_stage,compare_views,bash scripts/compare_views.sh)
+
+# The clock report's and the comparison's fault cases need the routed
+# database, so they run here and not in CI
 check-faults-routed: $(BUILD)/3_place.odb $(BUILD)/6_eco.odb
 	$(call run_stage,check_faults_routed,env CLOCK_FAULTS=1 bash scripts/test_checks.sh)
 

@@ -22,8 +22,6 @@ foreach corner {slow fast} {
   }
 }
 read_db $input.odb
-set ::clock_tree_built 1
-read_sdc $sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
@@ -39,6 +37,13 @@ est::set_parasitics_src placement
 foreach corner {slow fast} {
   read_spef -corner $corner $input.spef
 }
+
+# CONSTRAINTS
+# The port budgets count from the register at the mean clock arrival, which
+# is chosen when the constraints are read. They are read after the
+# parasitics, as sign-off reads them, or the budgets follow another register.
+set ::clock_tree_built 1
+read_sdc $sdc
 sta::set_gated_clk_checks_enabled 1
 sta::set_recovery_removal_checks_enabled 1
 
@@ -80,17 +85,20 @@ foreach net [$block getNets] {
 }
 
 # MISSES
+# Hold is judged at SS as well as FF. A port path's budget follows the clock
+# tree's latency, which is longest at SS, so its hold can be worst there.
 proc misses {} {
   list \
     [sta::worst_slack_scene [sta::find_scene slow] max] \
-    [sta::worst_slack_scene [sta::find_scene fast] min] \
+    [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min])}] \
     [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
 }
 proc report_misses {label} {
   lassign [misses] setup hold electrical
-  puts [format "eco: %s: setup %.1f ps at SS, TNS %.1f ps, hold %.1f ps at FF, TNS %.1f ps, %d slew or capacitance misses" \
+  puts [format "eco: %s: setup %.1f ps at SS, TNS %.1f ps, hold %.1f ps at SS, %.1f ps at FF, %d slew or capacitance misses" \
     $label [expr {1e12 * $setup}] [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene slow] max]}] \
-    [expr {1e12 * $hold}] [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene fast] min]}] $electrical]
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene slow] min]}] \
+    [expr {1e12 * [sta::worst_slack_scene [sta::find_scene fast] min]}] $electrical]
 }
 report_misses extracted
 remove_fillers
@@ -334,20 +342,35 @@ proc path_insts {path_end} {
   return $insts
 }
 proc endpoints {kind margin} {
-  set scene [dict get {max slow min fast} $kind]
   set names {}
-  foreach path_end [find_timing_paths -path_delay $kind -scenes $scene -sort_by_slack \
-                      -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {1e12 * $margin}]] {
-    if {![sta::Pin_is_top_level_port [$path_end pin]]} {
-      dict set names [db_name [db_pin [$path_end pin]]] 1
+  foreach scene [dict get {max slow min {slow fast}} $kind] {
+    foreach path_end [find_timing_paths -path_delay $kind -scenes $scene -sort_by_slack \
+                        -group_path_count 200 -endpoint_path_count 1 -slack_max [expr {1e12 * $margin}]] {
+      if {![sta::Pin_is_top_level_port [$path_end pin]]} {
+        dict set names [db_name [db_pin [$path_end pin]]] 1
+      }
     }
   }
   dict keys $names
 }
-proc worst_path {kind pin} {
-  set scene [dict get {max slow min fast} $kind]
+# A search frees the paths of the one before, so the worse scene is found
+# first and searched again.
+proc scene_path {kind scene pin} {
   lindex [find_timing_paths -path_delay $kind -scenes $scene -to [get_pins $pin] -sort_by_slack \
             -group_path_count 1 -endpoint_path_count 1] 0
+}
+proc worst_path {kind pin} {
+  set scenes [dict get {max slow min {slow fast}} $kind]
+  set worst_scene [lindex $scenes 0]
+  set worst_slack ""
+  foreach scene $scenes {
+    set path_end [scene_path $kind $scene $pin]
+    if {$path_end ne "" && ($worst_slack eq "" || [$path_end slack] < $worst_slack)} {
+      set worst_scene $scene
+      set worst_slack [$path_end slack]
+    }
+  }
+  scene_path $kind $worst_scene $pin
 }
 proc slack_at {kind pin} {
   [worst_path $kind $pin] slack
@@ -486,11 +509,12 @@ proc repair_hold {} {
 }
 
 # REPAIRS
-# Only what fails on the extracted database is repaired, so a clean routed
-# database passes through unchanged. Once something fails, the repairs aim
-# for the margins, and a round that changes nothing ends them.
+# Only what fails on the extracted database, or holds by less than its
+# margin, is repaired, so a clean routed database passes through unchanged.
+# Once something fails, the repairs aim for the margins, and a round that
+# changes nothing ends them.
 lassign [misses] setup_slack hold_slack electrical
-if {$setup_slack < 0 || $hold_slack < 0 || $electrical > 0} {
+if {$setup_slack < 0 || $hold_slack < $hold_margin || $electrical > 0} {
   for {set round 1} {$round <= 4} {incr round} {
     set before [misses]
     lassign $before setup_slack hold_slack electrical

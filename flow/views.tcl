@@ -68,9 +68,8 @@ foreach clock [all_clocks] {
 # Setup and hold margins of the inputs, for every check arc of the tool's model
 # The model's margin is the data delay less the clock latency plus the check,
 # so a top sees the block's own slack. Every set_max_delay of the block
-# ignores clock latency, so those bounds keep the data delay and check alone,
-# and the bounds that end at registers which no clock reaches (in shift mode)
-# are folded into the setup arc of the same input.
+# ignores clock latency, so those bounds keep the data delay and check alone
+# and are folded into the setup arc of the same input.
 set channel [open $tool_lib]
 set text [split [read $channel] \n]
 close $channel

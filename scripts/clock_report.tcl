@@ -26,6 +26,9 @@ if {$mode ni {func shift}} {
   stop "MODE must be func or shift, not '$mode'"
 }
 set sdc [expr {$mode eq "func" ? $sdc_func : $sdc_shift}]
+if {[info exists ::env(CHECK_LIB_DIR)]} {
+  set libs($corner) [lmap lib $libs($corner) {file join $::env(CHECK_LIB_DIR) [file tail $lib]}]
+}
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : $stage_db(eco)}]
 set parasitics [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : "$build_dir/6_eco.spef"}]
 foreach input [list $database $parasitics $sdc {*}$libs($corner) {*}$macro_libs] {
@@ -238,11 +241,7 @@ foreach clock $clocks {
     lassign $sink pin kind gate levels flow_delay tree_delay inst
     set times [arrival $pin]
     if {$times eq ""} {
-      if {$mode eq "shift" && $gate ne ""} {
-        incr gated_unclocked($clock)
-      } else {
-        lappend unclocked [string map {\\ {}} $pin]
-      }
+      lappend unclocked [string map {\\ {}} $pin]
       continue
     }
     set name [get_full_name [[get_pins $pin] instance]]
@@ -256,14 +255,7 @@ foreach clock $clocks {
   }
 
   # A sink without a rising clock arrival has no clock edge for its checks,
-  # so the tables below leave it out and the session fails. In shift mode
-  # scan_enable holds every clock gate's SE at 1, and the timer then passes no
-  # rising edge through the gate, so the registers behind gates are left out
-  # of the arrival tables there (the sign-off command times them) and the mode
-  # is read for slew only.
-  if {[info exists gated_unclocked($clock)]} {
-    puts "$clock: $gated_unclocked($clock) of [llength $sinks($clock)] clock pins behind clock gates have no rising arrival in shift mode and are left out of the arrival tables"
-  }
+  # so the tables below leave it out and the session fails.
   if {[llength $unclocked]} {
     miss "$clock: [llength $unclocked] of [llength $sinks($clock)] clock pins have no rising clock arrival in $mode mode, [lindex $unclocked 0] the first"
   }

@@ -30,26 +30,41 @@ set port_groups {
   rec_tready {rec_tready}
   ring_in {ring_in_valid ring_in_data[*]}
   ring_out {ring_out_valid ring_out_data[*]}
-  scan_test {scan_in[*] scan_out[*] scan_enable test_mode}
+  scan_in {scan_in[*]}
+  scan_out {scan_out[*]}
+  test_controls {scan_enable test_mode}
   resets {core_rst_n ring_rst_n}
 }
 
-proc worst_slack {patterns analysis} {
+# Worst constrained slack of one port, or none where it has no such path
+proc port_slack {port analysis} {
+  if {[get_property $port direction] eq "input"} {
+    set ends [find_timing_paths -from $port -path_delay $analysis -group_path_count 1 -endpoint_path_count 1]
+  } else {
+    set ends [find_timing_paths -to $port -path_delay $analysis -group_path_count 1 -endpoint_path_count 1]
+  }
   set worst ""
-  foreach port [get_ports $patterns] {
-    if {[get_property $port direction] eq "input"} {
-      set ends [find_timing_paths -from $port -path_delay $analysis -group_path_count 1 -endpoint_path_count 1]
-    } else {
-      set ends [find_timing_paths -to $port -path_delay $analysis -group_path_count 1 -endpoint_path_count 1]
-    }
-    foreach end $ends {
-      set slack [get_property $end slack]
-      if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
-        set worst $slack
-      }
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {[string is double -strict $slack] && abs($slack) < 1e6 && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
     }
   }
   return [expr {$worst eq "" ? "none" : $worst}]
+}
+
+# Worst slack of each port of a group, and of the group
+proc group_slacks {patterns analysis} {
+  set ports {}
+  set worst ""
+  foreach port [get_ports $patterns] {
+    set slack [port_slack $port $analysis]
+    dict set ports [get_full_name $port] $slack
+    if {$slack ne "none" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return [list [expr {$worst eq "" ? "none" : $worst}] $ports]
 }
 
 # FLAT
@@ -74,7 +89,11 @@ if {$view eq "flat"} {
   set channel [open $flat_file w]
   dict for {group patterns} $port_groups {
     foreach analysis {max min} {
-      puts $channel [list $group $analysis [worst_slack $patterns $analysis]]
+      lassign [group_slacks $patterns $analysis] worst ports
+      puts $channel [list group $group $analysis $worst]
+      dict for {port slack} $ports {
+        puts $channel [list port $port $analysis $slack]
+      }
     }
   }
 
@@ -109,15 +128,29 @@ foreach input [list $model_lib $netlist] {
   }
 }
 set flat {}
+set flat_ports {}
 set latencies {}
 set channel [open $flat_file]
 foreach line [split [read $channel] \n] {
-  if {[lindex $line 0] eq "latency"} {
-    lassign $line - clock analysis latency
-    dict set latencies $clock $analysis $latency
-  } elseif {[llength $line]} {
-    lassign $line group analysis slack
-    dict set flat $group $analysis $slack
+  switch -- [lindex $line 0] {
+    latency {
+      lassign $line - clock analysis latency
+      dict set latencies $clock $analysis $latency
+    }
+    group {
+      lassign $line - group analysis slack
+      dict set flat $group $analysis $slack
+    }
+    port {
+      lassign $line - port analysis slack
+      dict set flat_ports $port $analysis $slack
+    }
+    "" {
+    }
+    default {
+      puts "MISS  line not understood in $flat_file: $line"
+      exit 1
+    }
   }
 }
 close $channel
@@ -224,28 +257,48 @@ set tolerance 5.0 ;# ps, model against flat
 set misses 0
 puts ""
 puts "compare_views: $mode at $corner, worst slack in ps, model against flat"
-puts [format "  %-11s %9s %9s %7s   %9s %9s %7s" group "setup" "model" diff "hold" "model" diff]
+puts [format "  %-13s %9s %9s %7s   %9s %9s %7s" group "setup" "model" diff "hold" "model" diff]
+set one_sided {}
 dict for {group patterns} $port_groups {
-  set row [format "  %-11s" $group]
+  set row [format "  %-13s" $group]
   foreach analysis {max min} {
-    set model [worst_slack $patterns $analysis]
+    lassign [group_slacks $patterns $analysis] model model_ports
     set reference [dict get $flat $group $analysis]
+    dict for {port slack} $model_ports {
+      set flat_slack [expr {[dict exists $flat_ports $port $analysis] ? [dict get $flat_ports $port $analysis] : "absent"}]
+      if {$flat_slack eq "absent" || ($slack eq "none") != ($flat_slack eq "none")} {
+        lappend one_sided [list $port [expr {$analysis eq "max" ? "setup" : "hold"}] $flat_slack $slack]
+      }
+    }
     if {$model eq "none" && $reference eq "none"} {
       append row [format " %9s %9s %7s  " none none ""]
     } elseif {$model eq "none" || $reference eq "none"} {
-      append row [format " %9s %9s %7s  " $reference $model "MISS"]
+      append row [format " %9s %9s %7s  " {*}[lmap value [list $reference $model] \
+        {expr {$value eq "none" ? $value : [format %.1f $value]}}] "MISS"]
       lappend failures "$group [expr {$analysis eq "max" ? "setup" : "hold"}]: flat $reference, model $model"
     } else {
       set difference [expr {$model - $reference}]
       append row [format " %9.1f %9.1f %+7.1f  " $reference $model $difference]
       if {abs($difference) > $tolerance} {
-        lappend failures [format "%s %s: model %+.1f ps from flat" $group \
-          [expr {$analysis eq "max" ? "setup" : "hold"}] $difference]
+        lappend failures [format "%s %s: model %+.1f ps from flat, tolerance %.1f ps" $group \
+          [expr {$analysis eq "max" ? "setup" : "hold"}] $difference $tolerance]
       }
     }
   }
   puts $row
 }
+# A port with a constrained path in one view and none in the other is a
+# miss, whatever the group's worst slack says.
+foreach item $one_sided {
+  lassign $item port check flat_slack model_slack
+  if {$flat_slack eq "absent"} {
+    lappend failures "$port $check: not in the flat figures"
+  } else {
+    lappend failures "$port $check: path in [expr {$flat_slack eq "none" ? "the model only" : "flat timing only"}] (flat $flat_slack, model $model_slack)"
+  }
+}
+puts ""
+puts "  ports with a path in both views or in neither, setup and hold: [expr {2 * [dict size $flat_ports] - [llength $one_sided]}] of [expr {2 * [dict size $flat_ports]}]"
 puts ""
 puts "  left out of the model's constraints:"
 foreach line $skipped {
@@ -253,8 +306,8 @@ foreach line $skipped {
 }
 if {[info exists failures]} {
   foreach failure $failures {
-    puts "MISS  $failure, tolerance $tolerance ps"
+    puts "MISS  $failure"
   }
   exit 1
 }
-puts "compare_views: every group within $tolerance ps"
+puts "compare_views: every group within $tolerance ps, every port timed in both views or in neither"
