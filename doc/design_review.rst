@@ -157,8 +157,8 @@ the specification first stated and in the bench and model.
        2 four edges after its transfer, not three, because a queue that has formed
        does not drain while beats arrive every cycle.
      - serious
-     - The specification gives the latency as 3 + p edges, p being the beats still
-       queued ahead. No RTL change.
+     - The specification gives the latency as 3 + p edges, p being the edges for which
+       the beat waits in the input queue behind other beats. No RTL change.
      - dropped case of the ring run (bit values after such drops); the sweeps time
        drops from an empty queue only, so the queued latency is not timed
    * - RV2-2

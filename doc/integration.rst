@@ -405,10 +405,10 @@ edge of its clock. The interface note, section Resets, gives the full rules.
        reset values and STATUS to 0. Ring accesses that the core handles
        meanwhile are answered RETRY, and a result held by the ring node is
        discarded.
-     - The histogram banks are cleared for 256 cycles with pix_tready low, and
-       a beat offered in the first cycle with pix_tready high is accepted. The
-       contexts must be written again before a frame needs other than their
-       reset values (CTX_RECIP resets to 0).
+     - Both histogram banks are cleared with pix_tready low, and the interface
+       note gives the edge at which pix_tready rises. The contexts must be
+       written again before a frame needs other than their reset values
+       (CTX_RECIP resets to 0).
    * - ring_rst_n
      - Holds ring_out_valid low, so flits arriving meanwhile are lost, and
        clears the node's held access and its handshake into the core. A write
@@ -485,8 +485,8 @@ Every access crosses into the core domain and takes two requests. The first is
 answered RETRY and starts the access. The same request repeated (the same write
 bit and address, and for a write the same data) is answered OK with the read
 data or the echoed write data once the core has answered, and RETRY until then.
-A different request discards the held access. The rules are in the interface
-note, section Ring accesses.
+The rules, among them that the node serves one polling requester at a time, and
+the time an access takes are in the interface note, section Ring accesses.
 
 Spare cells and ECOs
 --------------------

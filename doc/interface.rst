@@ -5,7 +5,7 @@ Inquiline-AQ takes luma frames on a pixel stream, measures the activity of every
 16x16 block, and returns one block record per block and one decision record per
 frame on a record stream. A register ring programs a context for each of sixteen
 streams. This note gives everything that is visible at the ports and registers.
-The internal design is in the plan (doc/plan.rst).
+The internal design is in the plan.
 
 Ports
 -----
@@ -252,10 +252,10 @@ Decision record (rec_tlast high):
 The parity is bit 0 of a count of accepted first beats since the last core reset,
 taken after the count is incremented; the first frame after a reset has parity 1.
 
-Order. Block records of a frame leave in raster order, block row by block row. A
-frame's decision leaves after all its block records. Block records of the next frame
-may leave before or after the previous frame's decision; the order between them is
-free. Decisions leave in frame order.
+Order. Block records of a frame leave in raster order, block row by block row, and
+block records leave in frame order. A frame's decision leaves after all its block
+records and before any block record of the frame after next; the next frame's block
+records may leave before or after it. Decisions leave in frame order.
 
 Block measures
 --------------
@@ -314,8 +314,8 @@ Stream context
 
 Sixteen contexts, one per stream, hold w, s, base, dmax and R. A frame takes a copy
 of its stream's context when its first beat is accepted and uses that copy for its
-activity, mean and decision. A context write takes effect in the core cycle in
-which the core performs it (see Ring accesses). A frame whose first beat is accepted
+activity, mean and decision. A context write takes effect at the core_clk edge at
+which the core performs it (see Dropped beats). A frame whose first beat is accepted
 more than four core cycles after that uses the new value, one accepted more than four
 cycles before it keeps the old value, and in between the order is free. Frames
 already open keep their copy.
@@ -392,10 +392,13 @@ Register map
      - R, 32 bits
 
 A read of any other address, or a write to ID or to any other address, is answered
-ERROR at once and has no effect. Writes to STATUS clear the bits written as 1 and
-leave the others alone. Each STATUS bit is set by its event and stays set until a
-write clears it or a core reset. An event in the same core cycle as a write that
-clears its bit wins, so the bit reads 1 afterwards.
+ERROR at once, whatever the node holds, and leaves a held access as it is. Writes to
+STATUS clear the bits written as 1 and leave the others alone. Each STATUS bit is
+set by its event and stays set until a write clears it or a core reset. Bits 0 and 1
+are set when the frame's decision enters the record FIFO, no later than the core_clk
+edge at which that decision record is first valid on the record port. An event in
+the same core cycle as a write that clears its bit wins, so the bit reads 1
+afterwards.
 
 Revisions
 ~~~~~~~~~
@@ -428,18 +431,21 @@ Software that needs the order of a dropped beat and a STATUS write can work it o
 from these latencies, which hold with both clocks running:
 
 * A dropped beat sets bit 2 at the (3 + p)th core_clk rising edge after the edge
-  that transfers it, where p (0 to 3) is the number of beats still queued ahead of
-  it at the next edge. With the queue empty, p is 0. A queue forms only behind a
-  beat that waits, such as a first beat waiting for its histogram bank, and while
-  beats keep arriving every cycle it does not drain.
+  that transfers it, where p is the number of edges for which it waits in the input
+  queue behind other beats. With the queue empty p is 0, and while the head of the
+  queue moves every cycle p is the number of beats queued ahead of it (0 to 3). A
+  beat that waits at the head, such as a first beat waiting for the previous frame's
+  seam, a drain or its histogram bank, adds its whole wait to p. A queue forms only
+  behind a beat that waits, and while beats keep arriving every cycle it does not
+  drain.
 * The node raises its request at the second ring_clk rising edge after the edge that
   takes the request flit from ring_in_data. When that flit starts a new access at
   the edge where the previous access finishes, the previous acknowledge is still
   high and the request rises one ring_clk edge later.
 * The core takes the request through a two-flop synchronizer. Counting from the
   first core_clk rising edge at which the synchronizer's first stage holds the
-  raised request, a write to STATUS is performed at the third edge after it, and a
-  read returns STATUS as it stands after the second edge after it.
+  raised request, a write (to STATUS or a context) is performed at the third edge
+  after it, and a read returns STATUS as it stands after the second edge after it.
 * A write performed at the same core_clk edge as a dropped beat's set leaves bit 2
   set. Which core_clk edge first samples the request depends on the phase of the
   two clocks and on clock insertion delays, so software cannot order a write and a
@@ -454,10 +460,13 @@ Ring accesses
 ~~~~~~~~~~~~~
 
 Reads and writes both cross into the core domain, so each takes two requests. The
-node holds at most one access, with its result once the core has answered.
+node holds at most one access, with its result once the core has answered. At the
+rated clocks, a repeat taken 5 or more ring_clk cycles after the first request is
+answered with the result (6 when the access starts at the edge where the previous
+access finishes). A request to this node that is not answered ERROR (see Register
+map) is handled as follows:
 
-* A request to this node with a valid address when the node holds no access starts
-  the access and is answered RETRY.
+* A request when the node holds no access starts the access and is answered RETRY.
 * A request while the access is in progress is answered RETRY and changes nothing.
 * A request equal to the held, finished access (the same write bit and address, and
   for a write the same data) is answered with the result: OK with the read data, or
@@ -465,16 +474,23 @@ node holds at most one access, with its result once the core has answered.
   starts a new access.
 * A different request when the held access is finished discards the result and
   starts the new access, answered RETRY.
-* If the core was in reset when it handled the access, the result is RETRY: the
-  repeat is answered RETRY, the write was not performed, and the node holds nothing.
+* If the core was in reset when it handled the access, the write was not performed
+  and the repeat is answered RETRY. That repeat either leaves the node holding
+  nothing or, where the core reset has already discarded the result, starts the
+  access again.
 * A core reset discards a finished result that the node holds.
+
+The node serves one polling requester at a time. Another access may start while one
+is unanswered only if the first is not repeated until the other has been answered
+OK, as with a write between a read and its repeat. Two requesters that poll the node
+side by side can discard each other's accesses without end.
 
 A read answered OK returns the register's value at some time between the first
 request and the answer. A write answered OK has been performed in the core. After a
 write answered OK, a read of the same register starts a new access and returns the
 new value. An unanswered access that is later discarded may or may not have been
-performed: a write is performed as soon as the core handles it, whatever happens to
-the answer afterwards.
+performed: a write is performed as soon as the core handles it outside a core
+reset, whatever happens to the answer afterwards.
 
 Resets
 ------
@@ -491,8 +507,9 @@ Core reset alone:
 * Every open frame is dropped, with its pending records. No record of a frame
   accepted before the reset leaves after it.
 * The contexts return to their reset values, and STATUS to 0.
-* After the release, both histogram banks are cleared for 256 cycles with pix_tready
-  low. A beat offered in the first cycle that pix_tready is high is accepted.
+* After the release, both histogram banks are cleared with pix_tready low, and
+  pix_tready rises at the 261st or 262nd core_clk rising edge after core_rst_n
+  rises. A beat offered in the first cycle that pix_tready is high is accepted.
 * Ring accesses handled by the core during the reset are answered RETRY, and a
   finished result held by the ring node is discarded.
 
@@ -514,14 +531,25 @@ pix_tready may go low for these reasons, and is otherwise high:
 * the record FIFO has no room for every block record that the pixel data already
   taken can produce (record back-pressure);
 * a frame has ended and the next frame's first beat waits for the previous frame's
-  seam to be able to start (the offset search is still busy) or for its histogram
-  bank to be cleared;
+  seam to be able to start (the offset search is still busy), for a drain to end, or
+  for its histogram bank to be cleared;
+* the next frame is narrower, or its row 0 has stalled for 64 cycles during a seam,
+  and it waits while the previous frame's remaining columns are finished alone;
+* for one cycle a few beats into a frame whose first beat follows the previous
+  frame's first beat by an odd number of beats (only an error frame or dropped beats
+  do that);
 * the 256-cycle clear after a core reset.
 
-With rec_tready high and frames of 512x256 or larger arriving back to back, the
-engine takes one beat every cycle (16,384 cycles a 512x256 frame). With rec_tready
-high, every well-formed frame's decision record leaves at most 900 cycles after the
-frame's last block record, whatever the frames before it.
+With rec_tready high and frames of one width, 512x256 or larger, arriving back to
+back, the engine takes one beat every cycle (16,384 cycles a 512x256 frame). With
+rec_tready high, every well-formed frame's decision record leaves at most 900 cycles
+after the frame's last block record, whatever the frames before it.
+
+With rec_tready high, a beat offered outside a core reset is taken within 1,732
+cycles. The bound adds up the longest waits of a first beat: a drain of 256 block
+columns at two cycles each (512 cycles), the search of the frame that the drain
+finishes (900 cycles), the clear of a histogram bank (256 cycles), and 64 cycles for
+the pipeline and handshakes between these steps.
 
 Where requests meet
 -------------------
@@ -550,7 +578,8 @@ Where requests meet
    * - rec_tready low across a frame's end, with or without a next frame
      - pix_tready goes low; no record is lost or repeated
    * - ring access during a core reset
-     - answered RETRY; a write is not performed
+     - repeats are answered RETRY until the core, out of reset, has performed the
+       access
    * - write between a read and its repeat
      - the read's result is discarded by the write; the repeated read starts a new
        access and returns the written value

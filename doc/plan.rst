@@ -8,7 +8,7 @@ control. It is one flat block on ASAP7, closed at 1.125 GHz (888.89 ps) at SS,
 0.63 V, 100 C with 5% OCV, and hold also at FF. It holds six SRAMs.
 
 What is visible at the ports and registers, including every formula and its
-rounding, is in the interface note (doc/interface.rst). This plan covers the units,
+rounding, is in the interface note. This plan covers the units,
 their pipeline and schedules, the clocks and resets, and the floorplan.
 
 Units

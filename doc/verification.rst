@@ -125,9 +125,9 @@ The survivors, and why no test catches them:
   the inverted value reads the same. No input can show the change.
 * budget_q loaded at search steps 0 and 1: it is read only after step 2.
 * one empty item after reset with its block and end flags at 0.
-* core logic held on the raw reset (seed 2): pix_tready still rises no earlier than
-  the interface note allows, and the record stream can stop one edge earlier, which
-  the note does not forbid.
+* core logic held on the raw reset (seed 2): the bench checks only that pix_tready
+  stays low for 256 cycles after a core reset, not the edge at which it rises, and
+  the record stream can stop one edge earlier, which the note does not forbid.
 
 The search tests are drawn for twelve lanes. If CANDIDATE_LANES changes,
 model/sweep_offsets.py redraws the decision sweep for the new count.

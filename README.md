@@ -325,10 +325,18 @@ and every own check pass. What remains open:
   loaded, so the register at the mean arrival that they count port budgets
   from differs from sign-off's by a fraction of a ps (R32).
 - Revision 2's bench times dropped beats only from an empty input queue and
-  starts each write from an idle node, so the queued latency (3 + p edges) and
-  the one-edge-late request after a finished access (review rows RV2-1 and
-  RV2-2) are specified but not timed. The sweeps ran at the ring run's clock
+  starts each write from an idle node, so the queued latency (3 + p edges, p
+  including a wait at the head of the input queue) and the one-edge-late
+  request after a finished access (review rows RV2-1 and RV2-2) are specified
+  but not timed. The sweeps ran at the ring run's clock
   phase only. The four-state reset check samples the ports, not STATUS.
+- The bench holds pix_tready low for 256 to 300 cycles after a core reset, not
+  to the 261st or 262nd edge that the interface note gives, so one mutant
+  survives there (doc/verification.rst). The bound on how long an offered beat
+  waits (1,732 cycles, interface note, section Flow control) is derived from
+  the plan's figures and is not checked by the bench. Nor is the access time
+  of the ring node (5 or 6 ring_clk cycles): the bench repeats a request every
+  cycle and accepts up to 60 repeats. It polls with one requester at a time.
 - No drawn mutant landed in revision 2's new logic. 14 mutants of it made by
   hand were each caught by the bench, on a scratch copy outside make.
 - The spare mapping (eco/map_spares.tcl) is written for this change: it finds
