@@ -8,34 +8,34 @@ odb = "build/inquiline_aq/6_eco.odb"
 gds = "build/inquiline_aq/6_eco.gds"
 
 # RELEASED VIEWS
-# Every clean rebuild must equal the views committed for release 1.3.1
+# Every clean rebuild must equal the views committed for release 1.3.2
 # (Liberty figures within the command's tolerance).
 [[rebuilt]]
-committed = "views/1.3.1/base/inquiline_aq.v"
+committed = "views/1.3.2/base/inquiline_aq.v"
 built = "build/inquiline_aq/views/inquiline_aq.v"
 
 [[rebuilt]]
-committed = "views/1.3.1/base/inquiline_aq.lef"
+committed = "views/1.3.2/base/inquiline_aq.lef"
 built = "build/inquiline_aq/views/inquiline_aq.lef"
 
 [[rebuilt]]
-committed = "views/1.3.1/base/inquiline_aq_*.lib"
+committed = "views/1.3.2/base/inquiline_aq_*.lib"
 built = "build/inquiline_aq/views/inquiline_aq_*.lib"
 
 [[rebuilt]]
-committed = "views/1.3.1/base/inquiline_aq_*.sdc"
+committed = "views/1.3.2/base/inquiline_aq_*.sdc"
 built = "build/inquiline_aq/views/inquiline_aq_*.sdc"
 
 [[rebuilt]]
-committed = "views/1.3.1/base/inquiline_aq_spares.txt"
+committed = "views/1.3.2/base/inquiline_aq_spares.txt"
 built = "build/inquiline_aq/views/inquiline_aq_spares.txt"
 
 [[rebuilt]]
-committed = "views/1.3.1/base/inquiline_aq_placement.txt"
+committed = "views/1.3.2/base/inquiline_aq_placement.txt"
 built = "build/inquiline_aq/views/inquiline_aq_placement.txt"
 
 [[rebuilt]]
-committed = "views/1.3.1/base/inquiline_aq_layers.txt"
+committed = "views/1.3.2/base/inquiline_aq_layers.txt"
 built = "build/inquiline_aq/views/inquiline_aq_layers.txt"
 
 # MODES

@@ -43,34 +43,34 @@ figure = "nets_rerouted"
 max = 28
 
 # RELEASED VIEWS
-# Every clean rebuild must equal the views committed for release 1.3.1
+# Every clean rebuild must equal the views committed for release 1.3.2
 # (Liberty figures within the command's tolerance).
 [[rebuilt]]
-committed = "views/1.3.1/revision_2/inquiline_aq.v"
+committed = "views/1.3.2/revision_2/inquiline_aq.v"
 built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq.v"
 
 [[rebuilt]]
-committed = "views/1.3.1/revision_2/inquiline_aq.lef"
+committed = "views/1.3.2/revision_2/inquiline_aq.lef"
 built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq.lef"
 
 [[rebuilt]]
-committed = "views/1.3.1/revision_2/inquiline_aq_*.lib"
+committed = "views/1.3.2/revision_2/inquiline_aq_*.lib"
 built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_*.lib"
 
 [[rebuilt]]
-committed = "views/1.3.1/revision_2/inquiline_aq_*.sdc"
+committed = "views/1.3.2/revision_2/inquiline_aq_*.sdc"
 built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_*.sdc"
 
 [[rebuilt]]
-committed = "views/1.3.1/revision_2/inquiline_aq_spares.txt"
+committed = "views/1.3.2/revision_2/inquiline_aq_spares.txt"
 built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_spares.txt"
 
 [[rebuilt]]
-committed = "views/1.3.1/revision_2/inquiline_aq_placement.txt"
+committed = "views/1.3.2/revision_2/inquiline_aq_placement.txt"
 built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_placement.txt"
 
 [[rebuilt]]
-committed = "views/1.3.1/revision_2/inquiline_aq_layers.txt"
+committed = "views/1.3.2/revision_2/inquiline_aq_layers.txt"
 built = "build/eco/rev2/build/inquiline_aq/views/inquiline_aq_layers.txt"
 
 # MODES
