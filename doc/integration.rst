@@ -6,23 +6,18 @@ ASAP7 layout with its abstract, timing models, netlist, parasitics, constraints
 and ring register map. Its ports, records, registers and resets are specified in
 the interface note. These notes give what the integrator needs beyond it.
 
-Every figure names its run. Release 1.3.1 is revision 2 of the block (STATUS bit
+Every figure names its run. Release 1.3.2 is revision 2 of the block (STATUS bit
 2 for dropped beats, ID revision 2), made as a metal-only change of the base
 layout: the cells, their places, fill, pins and clock tree are the base's, and
-only the masks M1, V1, M2, V2, M3, V3 and M4 differ. The base is release 1.2.1:
-release 1.2's RTL and constraints on a flow that gives the same layout on every
-clean build (run record R30). Its figures come from run R31, one ``make
-signoff`` from a clean clone that built the base, signed it off, made the change
-and held both to the views committed from run R30. Revision 2 on this base
-misses hold at SS by 0.21 ps, so release 1.3.1 is not signed off, and release
-1.3 (R29) is the signed-off revision 2 until it is. Releases 1.0 (R18, ee9a890),
-1.1 (R22, ad6b48b) and 1.2 (R26, 8b08c49) are revision 1, and release 1.3 (R29,
-9fde45a) is revision 2 on R29's rebuild of release 1.2; all have the same
-outline, pins and targets, and none of their layouts can be rebuilt exactly from
-its commit (the README, section Release 1.3.1). The outline and the pins have
-not changed since the outline was fixed at RTL freeze. Sections below that name
-R26 give release 1.2's figures; R29's and R31's move them by a few ps at most,
-and the README gives both.
+only the masks M1, V1, M2, V2, M3, V3 and M4 differ. The base is release 1.2's
+RTL and constraints on a flow that gives the same layout on every clean build
+(run record R30). Its figures come from run R33, one ``make signoff`` from a
+clean clone that built the base and the change and signed both off; the views
+committed from it are held to every later rebuild. Earlier releases have
+the same outline, pins and targets (the README, section Earlier releases). The
+outline and the pins have not changed since the outline was fixed at RTL
+freeze. Sections below that name R26 give release 1.2's figures, which later
+releases move by a few ps at most; the README gives the current ones.
 
 Views
 -----
@@ -31,8 +26,8 @@ Views
 the ECO stage's database, which is the one that sign-off judges, and ``make
 eco-layout`` writes revision 2's into ``build/eco/rev2/build/inquiline_aq/views/``
 from the changed layout (make signoff runs both). The views that show which
-layout was released are committed under ``views/1.3.1/base`` and
-``views/1.3.1/revision_2`` (``make release-views``, from run R30), and both
+layout was released are committed under ``views/1.3.2/base`` and
+``views/1.3.2/revision_2`` (``make release-views``, from run R33), and both
 sign-off configurations hold every clean rebuild to them: each file below but
 the parasitics, the GDS and the manifest must equal the rebuilt one, Liberty
 figures within the command's tolerance (the rebuilt check). The mask layer
@@ -54,7 +49,8 @@ only when one manifest lists them all.
      - timing models in functional mode at SS (0.63 V, 100 C) and FF (0.77 V, 0 C),
        each written in a session with only its own corner loaded
    * - inquiline_aq_shift_slow.lib, inquiline_aq_shift_fast.lib
-     - timing models in shift mode at the same corners
+     - timing models in shift mode at the same corners, with every scan_in
+       checked against its clock and every scan_out timed from it
    * - inquiline_aq.v
      - final netlist with the scan chains, without taps and fill
    * - inquiline_aq.spef
@@ -354,9 +350,9 @@ is the one nearest that corner's mean.
 The timing models carry this reference, counted from the block's clock pin
 (after the driver that the SDC names), as the rising max_clock_tree_path (late)
 and min_clock_tree_path (early) of each clock pin. The table gives the
-reference insertion in R26's func models, with the 5% derates. The shift
-models read within 4.2 ps of these, since the reference register is chosen
-afresh for each mode.
+reference insertion in release 1.3.2's models (R33), with the 5% derates. Func
+and shift models give the same figures, since the clock gates pass the clock
+alike in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -364,20 +360,30 @@ afresh for each mode.
    * - clock, corner
      - early, late insertion (ps)
    * - core_clk, SS
-     - 270.9, 314.3
+     - 272.6, 316.6
    * - core_clk, FF
-     - 164.5, 188.9
+     - 165.7, 190.4
    * - ring_clk, SS
-     - 122.7, 143.7
+     - 123.8, 142.8
    * - ring_clk, FF
-     - 72.4, 83.5
+     - 72.4, 83.6
 
 The models already hold the block's 5% derates, so the parent sets a derate of
 1.0 on the block's cell. With the parent's own derate on it, clock-to-output is
 derated twice, which is pessimistic. Against flat timing of the same database
-(R26) the models agreed within 1.9 ps in every port group, at SS and FF and in
-both modes. Where they differed they read more slack than flat timing, never
-less, so the parent should keep 2.5 ps of margin at the block's pins.
+the models of both layouts agreed within 2.0 ps in every port group, at SS and
+FF and in both modes, and every port has a path in both or in neither
+(``make compare-views``, R33). Where they differed they read more slack than
+flat timing, never less, so the parent should keep 2.5 ps of margin at the
+block's pins.
+
+In shift mode scan_enable holds the SE pin of every clock gate at 1. The kit's
+clock gate views carry a condition on the falling CLK-to-GCLK arc that makes
+OpenSTA drop the gate's rising arc in that case, which would leave every
+register behind a gate untimed. The flow and the models read copies of the
+views without that condition, as the sign-off timing does. A parent that
+times the block flat in shift mode with OpenSTA needs the same change to the
+kit's SEQ Liberty.
 
 The SDC
 drives every input from BUFx2_ASAP7_75t_R and loads pix_tready with 2 fF, the
@@ -570,15 +576,9 @@ Estimates and checks not run
 * DRC ran on 48 of the die's 240 windows. LVS traces metal to cell pins without
   device extraction. The kit's SRAMs have no layout, so the GDS holds them as
   empty cells.
-* Hold passes with little margin inside the block: +1.3 ps at SS and +3.4 ps
-  at FF in release 1.3's revision 2 (R29), +0.37 ps at SS and +4.15 ps at FF in
-  release 1.3.1's base (R31). Release 1.3.1's revision 2 misses hold at SS by
-  0.21 ps on scan_in[5] (R31), and is not signed off. A top that reads the
-  block flat should expect hold inside the block to need the few ps that flat
-  timing across a hierarchy can cost.
-* The timing models of release 1.3.1's revision 2 were compared with flat
-  timing on R30's build (scripts/compare_views.tcl, every port group, both
-  modes, SS and FF): the models read at most 1.9 ps more slack than flat
-  timing, in every group. Flat timing reads hold at SS in the scan group as
-  -0.2 ps in func mode, the miss above. The base's models were not compared;
-  release 1.2's were (R26, within 1.9 ps).
+* Hold passes at FF with +4.87 ps inside the block (R33), within the 8 ps
+  uncertainty. A top that reads the block flat should expect hold inside the
+  block to need the few ps that flat timing across a hierarchy can cost.
+* The comparison of the models with flat timing checks each port group's worst
+  slack and whether each port has a path in both views, not each port's
+  slack.

@@ -406,3 +406,15 @@ Liberty are estimates.
      - 51,879 (one hold cell added)
      - not run
      - r32_eco_hold_trial.rst
+   * - R33
+     - 23e952b (clean clone, make signoff RUN=R33); Liberty copies that pass the clock through gates held open, ECO stage judging hold at SS
+     - 12
+     - views of release 1.3.2 written (committed in a87b5bd); every check passes on both layouts but rebuilt (against release 1.3.1's views) and revision 2's two pending rows, which nothing fails under any more; shift-mode models time every scan port; databases equal R30's up to the ECO stage, which adds one hold cell
+     - +36.2 (both)
+     - 0
+     - +23.4 (SS), +4.87 (FF), both layouts, both modes
+     - 0
+     - 0 (22,123 in rules that stock blocks also break, 48 of 240 windows)
+     - 51,879 (908 hold cells)
+     - 56.39% (56.08% without spares)
+     - r33_shift_models.rst
