@@ -172,16 +172,26 @@ input.
    * - clock arrivals, skew, branch offsets and buffer counts, with every pin
        of the clock trees (tree buffers, clock gates, SRAM and register clock
        pins) at most 60 ps of slew, at SS and at FF in both modes on the final
-       database. In shift mode the registers behind clock gates get no rising
-       arrival in OpenSTA (scan_enable holds the gates' SE at 1), so that mode
-       is read for slew only
+       database; a register or SRAM clock pin without a rising arrival is a
+       miss in either mode
      - scripts/clock_report.tcl (MODE=func or shift, CORNER=slow or fast)
      - every ring_clk tree buffer swapped to BUFx2 (38 register pins over, run R13),
-       a SPEF of another database (stops on unannotated drivers), and the tree
+       a SPEF of another database (stops on unannotated drivers), the tree
        buffer with the most tree buffer loads swapped to HB1xp67, where only
-       buffer pins go over (tests/cases/checks/clock_slew.tcl, run by make
-       signoff's check-faults-routed on the final database, and listed as not
-       run in CI, which stops at placement)
+       buffer pins go over (tests/cases/checks/clock_slew.tcl), and shift mode
+       read with the kit's own clock gate views, which pass no rising edge
+       through a gate with SE held at 1 (7,845 core_clk and 74 ring_clk pins
+       missed, run R33). Both run in make signoff's check-faults-routed on the
+       final database and are listed as not run in CI, which stops at
+       placement
+   * - each timing model against flat timing of the same database, in both
+       modes at SS and FF: every port group's worst setup and hold slack within
+       5 ps, and every port with a constrained path in both views or in neither
+     - scripts/compare_views.tcl, run for the four cases by
+       scripts/compare_views.sh (make compare-views, make eco-compare-views)
+     - release 1.3.1's base model in shift mode at SS, which times no scan_in
+       and only two scan_out (28 port checks with a path in flat timing only,
+       run R33; check-faults-routed, not run in CI)
    * - utilization and cells as placed, as figures for the two checks above
      - scripts/utilization.tcl
      - (figures only)
