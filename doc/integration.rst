@@ -11,9 +11,10 @@ Every figure names its run. Release 1.3.2 is revision 2 of the block (STATUS bit
 layout: the cells, their places, fill, pins and clock tree are the base's, and
 only the masks M1, V1, M2, V2, M3, V3 and M4 differ. The base is release 1.2's
 RTL and constraints on a flow that gives the same layout on every clean build
-(run record R30). Its figures come from run R33, one ``make signoff`` from a
-clean clone that built the base and the change and signed both off; the views
-committed from it are held to every later rebuild. Earlier releases have
+(run record R30). Its figures come from run R34, one ``make signoff`` from a
+clean clone that built the base and the change, gave every committed view
+again and signed both off. The views were committed from run R33, which gave
+the same figures, and are held to every later rebuild. Earlier releases have
 the same outline, pins and targets (the README, section Earlier releases). The
 outline and the pins have not changed since the outline was fixed at RTL
 freeze. Sections below that name R26 give release 1.2's figures, which later
@@ -350,9 +351,9 @@ is the one nearest that corner's mean.
 The timing models carry this reference, counted from the block's clock pin
 (after the driver that the SDC names), as the rising max_clock_tree_path (late)
 and min_clock_tree_path (early) of each clock pin. The table gives the
-reference insertion in release 1.3.2's models (R33), with the 5% derates. Func
-and shift models give the same figures, since the clock gates pass the clock
-alike in both modes.
+reference insertion in release 1.3.2's models (written by R33, rebuilt equal by
+R34), with the 5% derates. Func and shift models give the same figures, since
+the clock gates pass the clock alike in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -373,9 +374,9 @@ The models already hold the block's 5% derates, so the parent sets a derate of
 derated twice, which is pessimistic. Against flat timing of the same database
 the models of both layouts agreed within 2.0 ps in every port group, at SS and
 FF and in both modes, and every port has a path in both or in neither
-(``make compare-views``, R33). Where they differed they read more slack than
-flat timing, never less, so the parent should keep 2.5 ps of margin at the
-block's pins.
+(``make compare-views``, R33 and R34). Where they differed they read more
+slack than flat timing, never less, so the parent should keep 2.5 ps of margin
+at the block's pins.
 
 In shift mode scan_enable holds the SE pin of every clock gate at 1. The kit's
 clock gate views carry a condition on the falling CLK-to-GCLK arc that makes
@@ -576,7 +577,7 @@ Estimates and checks not run
 * DRC ran on 48 of the die's 240 windows. LVS traces metal to cell pins without
   device extraction. The kit's SRAMs have no layout, so the GDS holds them as
   empty cells.
-* Hold passes at FF with +4.87 ps inside the block (R33), within the 8 ps
+* Hold passes at FF with +4.87 ps inside the block (R34), within the 8 ps
   uncertainty. A top that reads the block flat should expect hold inside the
   block to need the few ps that flat timing across a hierarchy can cost.
 * The comparison of the models with flat timing checks each port group's worst

@@ -181,7 +181,7 @@ input.
        buffer pins go over (tests/cases/checks/clock_slew.tcl), and shift mode
        read with the kit's own clock gate views, which pass no rising edge
        through a gate with SE held at 1 (7,845 core_clk and 74 ring_clk pins
-       missed, run R33). Both run in make signoff's check-faults-routed on the
+       missed, runs R33 and R34). Both run in make signoff's check-faults-routed on the
        final database and are listed as not run in CI, which stops at
        placement
    * - each timing model against flat timing of the same database, in both
@@ -191,7 +191,7 @@ input.
        scripts/compare_views.sh (make compare-views, make eco-compare-views)
      - release 1.3.1's base model in shift mode at SS, which times no scan_in
        and only two scan_out (28 port checks with a path in flat timing only,
-       run R33; check-faults-routed, not run in CI)
+       runs R33 and R34; check-faults-routed, not run in CI)
    * - utilization and cells as placed, as figures for the two checks above
      - scripts/utilization.tcl
      - (figures only)

@@ -418,3 +418,15 @@ Liberty are estimates.
      - 51,879 (908 hold cells)
      - 56.39% (56.08% without spares)
      - r33_shift_models.rst
+   * - R34
+     - 887ee57 (clean clone, make signoff RUN=R34); release run of 1.3.2
+     - 12
+     - SIGNOFF PASS for the base and revision 2, rebuilt against views/1.3.2 included, with every own check; the same ECO cell and figures as R33
+     - +36.2 (both)
+     - 0
+     - +23.4 (SS), +4.87 (FF), both layouts, both modes
+     - 0
+     - 0 (22,123 in rules that stock blocks also break, 48 of 240 windows)
+     - 51,879 (908 hold cells)
+     - 56.39% (56.08% without spares)
+     - r34_release.rst

@@ -9,7 +9,7 @@ and decision records leave on a 32-bit AXI4-Stream. A register ring programs a
 context for each of sixteen streams. It is one flat block on ASAP7 with six SRAMs,
 closed at 1.125 GHz.
 
-![Routed layout of run R33, revision 2](runs/r33_routed.png) ![Placed cells of run R33 by unit, the spares that revision 2 uses in black](runs/r33_placed.png)
+![Routed layout of release 1.3.2, revision 2 (runs R33 and R34)](runs/r33_routed.png) ![Placed cells of release 1.3.2 by unit, the spares that revision 2 uses in black (runs R33 and R34)](runs/r33_placed.png)
 
 The placement picture colours the cells by unit: edge lanes red with their
 slice columns yellow, ingest magenta, block sums cyan, activity, log,
@@ -19,19 +19,15 @@ cells are white, and the 11 that revision 2 uses are black inside their sets.
 The six SRAMs are the hatched boxes. Hold cells and the clock tree are left
 grey.
 
-**Status: release 1.3.2 is built and awaits its release run.** One `make
-signoff RUN=R33` from a clean clone of 23e952b built the base and revision 2
-and passed every check of both but two that were expected to fail: the
-rebuilt check, against release 1.3.1's views, and two pending rows of
-revision 2 that nothing fails under any more (its hold at SS now +23.4 ps).
-The views were then committed under views/1.3.2 and the rows removed
-(a87b5bd), and run R34 is the clean `make signoff` of that commit. Until it
-passes, release 1.3 (R29) stays the signed-off revision 2. The base is release
-1.2's RTL and constraints built by a flow that gives the same layout on every
-clean build; revision 2 is a metal-only change of it. Release 1.3.2 differs
-from release 1.3.1 in one hold cell that the ECO stage now adds, which mends
-revision 2's hold miss at SS, and in timing models that time shift mode behind
-the clock gates (section Release 1.3.2).
+**Status: release 1.3.2 is signed off.** One `make signoff RUN=R34` from a
+clean clone of 887ee57, which holds release 1.3.2's views, rebuilt the base and
+revision 2, and the sign-off command gave SIGNOFF PASS for both, with every
+view equal to the committed one and every project check passing. The base is
+release 1.2's RTL and constraints built by a flow that gives the same layout on
+every clean build; revision 2 is a metal-only change of it. Release 1.3.2
+differs from release 1.3.1 in one hold cell that the ECO stage now adds, which
+mends revision 2's hold miss at SS, and in timing models that time shift mode
+behind the clock gates (section Release 1.3.2).
 
 Revision 2 adds STATUS bit 2, set when a pixel beat is dropped because no frame
 is open, and reads ID 0x41510200 (revision field 2). It is a metal-only change:
@@ -41,39 +37,40 @@ M2 to M4.
 
 ## Targets and measured results
 
-Every figure is of revision 2 in release 1.3.2 (run R33, 23e952b, `make
+Every figure is of revision 2 in release 1.3.2 (run R34, 887ee57, `make
 signoff` from a clean clone at 8 threads) unless the row says otherwise; the
-base's figures equal them where the row gives no other. runs/index.rst has
-every run. SRAM timing and power rest on typical-only views, so those figures
-are estimates.
+base's figures equal them where the row gives no other. Run R33, the clean run
+of 23e952b that built the committed views, gave the same figures.
+runs/index.rst has every run. SRAM timing and power rest on typical-only
+views, so those figures are estimates.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup +36.2 ps at SS; +174.2 ps at TT, +231.4 ps at FF | R33 (23e952b) |
-| hold, uncertainty 8 ps | clean at SS and FF | +23.4 ps at SS, +14.3 ps at TT, +4.87 ps at FF, in func and shift | R33 (23e952b) |
-| ring clock | 5 ns | met | R33 (23e952b) |
-| scan shift at 100 MHz | clean | setup +734.5 ps at SS, hold as in func | R33 (23e952b) |
-| port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port registers within 15.0 ps of the mean arrival at SS (at most 44.4 ps) | R33 (23e952b) |
-| cells as placed | about 48,000 | 48,869 synthesized (45,952 without buffers and ties; size check at most 72,000 on the specification's 48,000); 51,879 routed with 552 spare cells (12 candidate lanes), 11 of which revision 2 uses | R33 (23e952b) |
-| utilization | 56% | 56.08%, 56.39% with the spare cells | R33 (23e952b) |
-| outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R33 (23e952b) |
-| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers; revision 2 changes M1 to M4 and V1 to V3 only | R33 (23e952b) |
-| slew, capacitance | Liberty's limits | met | R33 (23e952b) |
-| clock tree slew | the clocks check's 60 ps at register pins at TT; the project's 60 ps at every tree pin at SS and FF in both modes | 48.1 ps at TT; every tree pin within 51.4 ps at SS and 47.9 ps at FF | R33 (23e952b) |
-| core_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 259.8 to 368.8 ps, mean 306.2 ps, 41.2 ps from 2nd to 98th percentile, port registers within 15.0 ps; FF 155.1 to 222.1 ps, mean 183.9 ps; the same in both modes | R33 (23e952b) |
-| ring_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 139.9 to 148.0 ps; FF 80.6 to 85.9 ps | R33 (23e952b) |
-| DRC | no class of error beyond a stock block's | 0 outside the rules that stock blocks break (48 of 240 windows) | R33 (23e952b) |
-| LVS | clean | pass (metal traced to cell pins) | R33 (23e952b) |
-| SLVT share | at most 35% | 1.7% (899 of 51,879 cells) | R33 (23e952b) |
-| static IR drop | at most 3% per rail | VDD 1.40%, VSS 0.86%, fed over the M9 straps (estimate) | R33 (23e952b) |
-| power | (no limit) | 43.753 mW at TT on the workload: clock 5.126, registers 5.688, logic 6.367, SRAMs 26.572 mW (estimate); revision 2 adds 1 uW | R33 (23e952b) |
-| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R33 (23e952b) |
-| decision latency | at most 900 cycles | 570 | R33 (23e952b) |
-| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.8% lines, 99.7% branches; 30/30 and 19/20 mutants | R33 (23e952b) |
-| slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R33 (23e952b) |
-| scan chains | 8, flushed | 9,010 flops (46 spare flops among them, 2 in use) pass the shift simulation on the final database | R33 (23e952b) |
-| four-state reset check | no control output unknown | 708 samples, none unknown, on the patched RTL | R33 (23e952b) |
-| timing models against flat timing | agree | every scan_in and scan_out timed in both modes; every port group of both layouts, both modes, SS and FF: the model reads 0.1 to 2.0 ps more slack, never less; every port has a path in both views or in neither | R33 (23e952b) |
+| core clock at SS 0.63 V 100 C, 5% OCV | 888.89 ps | setup +36.2 ps at SS; +174.2 ps at TT, +231.4 ps at FF | R34 (887ee57) |
+| hold, uncertainty 8 ps | clean at SS and FF | +23.4 ps at SS, +14.3 ps at TT, +4.87 ps at FF, in func and shift | R34 (887ee57) |
+| ring clock | 5 ns | met | R34 (887ee57) |
+| scan shift at 100 MHz | clean | setup +734.5 ps at SS, hold as in func | R34 (887ee57) |
+| port budgets (pixel 355 ps, record 445 ps, ring 2.25 ns) | met | met; port registers within 15.0 ps of the mean arrival at SS (at most 44.4 ps) | R34 (887ee57) |
+| cells as placed | about 48,000 | 48,869 synthesized (45,952 without buffers and ties; size check at most 72,000 on the specification's 48,000); 51,879 routed with 552 spare cells (12 candidate lanes), 11 of which revision 2 uses | R34 (887ee57) |
+| utilization | 56% | 56.08%, 56.39% with the spare cells | R34 (887ee57) |
+| outline | 1.6:1, fixed at RTL freeze | 190.458 x 119.07 um die | R34 (887ee57) |
+| routing layers | M1 to M7 signals, M8 and M9 power | as specified; 0 router markers; revision 2 changes M1 to M4 and V1 to V3 only | R34 (887ee57) |
+| slew, capacitance | Liberty's limits | met | R34 (887ee57) |
+| clock tree slew | the clocks check's 60 ps at register pins at TT; the project's 60 ps at every tree pin at SS and FF in both modes | 48.1 ps at TT; every tree pin within 51.4 ps at SS and 47.9 ps at FF | R34 (887ee57) |
+| core_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 259.8 to 368.8 ps, mean 306.2 ps, 41.2 ps from 2nd to 98th percentile, port registers within 15.0 ps; FF 155.1 to 222.1 ps, mean 183.9 ps; the same in both modes | R34 (887ee57) |
+| ring_clk insertion and skew (own clock report) | port registers within 30 ps of the mean | SS 139.9 to 148.0 ps; FF 80.6 to 85.9 ps | R34 (887ee57) |
+| DRC | no class of error beyond a stock block's | 0 outside the rules that stock blocks break (48 of 240 windows) | R34 (887ee57) |
+| LVS | clean | pass (metal traced to cell pins) | R34 (887ee57) |
+| SLVT share | at most 35% | 1.7% (899 of 51,879 cells) | R34 (887ee57) |
+| static IR drop | at most 3% per rail | VDD 1.40%, VSS 0.86%, fed over the M9 straps (estimate) | R34 (887ee57) |
+| power | (no limit) | 43.753 mW at TT on the workload: clock 5.126, registers 5.688, logic 6.368, SRAMs 26.572 mW (estimate); revision 2 adds 0.5 uW | R34 (887ee57) |
+| frame cycles, back-to-back 512x256 | 16,384 | 16,384 | R34 (887ee57) |
+| decision latency | at most 900 cycles | 570 | R34 (887ee57) |
+| bench, coverage, mutants | all pass | 12 of 12 runs, also on both netlists; 99.8% lines, 99.7% branches; 30/30 and 19/20 mutants | R34 (887ee57) |
+| slices in their columns after routing | every sliced register | all 1,882 slice registers in 8 ingest and 12 candidate columns | R34 (887ee57) |
+| scan chains | 8, flushed | 9,010 flops (46 spare flops among them, 2 in use) pass the shift simulation on the final database | R34 (887ee57) |
+| four-state reset check | no control output unknown | 708 samples, none unknown, on the patched RTL | R34 (887ee57) |
+| timing models against flat timing | agree | every scan_in and scan_out timed in both modes; every port group of both layouts, both modes, SS and FF: the model reads 0.1 to 2.0 ps more slack, never less; every port has a path in both views or in neither | R34 (887ee57) |
 
 ## Release 1.3.2: shift-mode timing behind the clock gates
 
@@ -110,10 +107,10 @@ before u_context.g_stream[9].param_q[7]/SI, the scan input path that revision
 release 1.3.1's: R33's final database gives the committed placement listing of
 views/1.3.1/base line for line.
 
-| figure | release 1.3.1 (R31, 5196768) | release 1.3.2 (R33, 23e952b) |
+| figure | release 1.3.1 (R31, 5196768) | release 1.3.2 (R34, 887ee57) |
 |---|---|---|
-| sign-off of the base | SIGNOFF PASS, every own check | every check passes but rebuilt (against release 1.3.1's views); every own check |
-| sign-off of revision 2 | SIGNOFF FAIL: slack, hold -0.21 ps at SS | every check passes but rebuilt (against release 1.3.1's views) and the two stale pending rows; every own check |
+| sign-off of the base | SIGNOFF PASS, every own check | SIGNOFF PASS, every own check |
+| sign-off of revision 2 | SIGNOFF FAIL: slack, hold -0.21 ps at SS | SIGNOFF PASS, every own check |
 | hold at SS, TT, FF (revision 2) | -0.21, +5.2, +4.16 ps | +23.4, +14.3, +4.87 ps |
 | setup at SS (revision 2) | +36.5 ps | +36.2 ps |
 | hold cells | 907 | 908 |
@@ -124,7 +121,8 @@ views/1.3.1/base line for line.
 | cells added, removed, moved, resized by revision 2; nets rerouted | 0 each; 28 | 0 each; 28 |
 
 Run R33, a clean make signoff of 23e952b, built the layouts whose views were
-then committed (a87b5bd); run R34 is the clean make signoff of that commit.
+then committed (a87b5bd). Run R34, the clean make signoff of 887ee57, rebuilt
+every view equal to them and signed both layouts off.
 
 ## Earlier releases
 
@@ -222,7 +220,7 @@ their inputs changes.
 signoff/pending is absent: nothing stands open under the sign-off command. What
 remains open:
 
-- Hold at FF is +4.87 ps (R33), inside the 8 ps uncertainty. A top that reads
+- Hold at FF is +4.87 ps (R34), inside the 8 ps uncertainty. A top that reads
   the block flat should leave the few ps that flat timing across a hierarchy
   can cost.
 - The stages were repeated three times from one checkpoint and clean runs
@@ -270,8 +268,8 @@ remains open:
   clock gates' tree part at the clock pin, so paths between them get no
   pessimism back (R20). Most of the 908 hold cells sit on such paths.
 - The ECO stage's setup edits were shown on two failing inputs, each made by
-  shortening core_clk (R25 on R22, R27 on R26), and its hold repair on R32's
-  and R33's databases (one cell). Its slew and capacitance repair and its
+  shortening core_clk (R25 on R22, R27 on R26), and its hold repair on the
+  databases of R32, R33 and R34 (one cell each). Its slew and capacitance repair and its
   buffering of a path net's side loads have not met an input that needs them.
   It scores a change by the endpoint that it repairs, so it can miss an edit
   that serves several endpoints (R25).
