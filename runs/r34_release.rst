@@ -112,3 +112,6 @@ typical-only SRAM views, LVS by metal tracing without device extraction, DRC
 on 48 of 240 windows, 11 of about 27,700 compare points of the RTL comparison
 resting on 20,000 random cycles, and control mutant 99 surviving (listed in
 the verification notes).
+
+CI (``bash .ci/run`` in a clean clone with an empty HOME, 4 threads) at
+08ef561: ``ci: 9 passed, 0 failed``. Later commits change this record only.
