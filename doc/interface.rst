@@ -535,9 +535,8 @@ pix_tready may go low for these reasons, and is otherwise high:
   for its histogram bank to be cleared;
 * the next frame is narrower, or its row 0 has stalled for 64 cycles during a seam,
   and it waits while the previous frame's remaining columns are finished alone;
-* for one cycle a few beats into a frame whose first beat follows the previous
-  frame's first beat by an odd number of beats (only an error frame or dropped beats
-  do that);
+* for one cycle, at most once a frame, within the first 12 beats of a frame that
+  follows an error frame or dropped beats;
 * the 256-cycle clear after a core reset.
 
 With rec_tready high and frames of one width, 512x256 or larger, arriving back to
