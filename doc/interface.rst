@@ -535,7 +535,7 @@ pix_tready may go low for these reasons, and is otherwise high:
   for its histogram bank to be cleared;
 * the next frame is narrower, or its row 0 has stalled for 64 cycles during a seam,
   and it waits while the previous frame's remaining columns are finished alone;
-* for one cycle, at most once a frame, within the first 12 beats of a frame that
+* for at most three cycles in all, within the first 12 beats of a frame that
   follows an error frame or dropped beats;
 * the 256-cycle clear after a core reset.
 
