@@ -73,6 +73,38 @@ Each run is ``+test=NAME``. All twelve pass on the RTL of the last commit (about
 Figures of the workload run: frame_cycles 16,384 and decision_cycles 570 (twelve
 lanes). At eight lanes decision_cycles was 837.
 
+Reciprocal bench
+----------------
+
+Software sets R = floor(2^32 / N), which has bit 31 clear for every legal frame,
+because the smallest frame holds four blocks. The register is 32 bits wide and the
+mean's formula holds for any R, yet the bench runs above program no R with bit 31
+set while the mean stays below 511. Those runs and their cases stay as released, so
+tests/reciprocal/aq_reciprocal_tb.sv, a second bench of the same top written from
+the interface note, covers this. Both sign-off configurations name it as an extra
+bench (runs +seed=1 and +seed=2). The sign-off command runs it in the coverage and
+mutant checks, and not in its bench check or at a release.
+
+* It writes the contexts of nine streams over the ring, reads each back, and then
+  sends twelve 64x16 frames with rec_tready low about one cycle in eight.
+* For every frame it checks the order and fields of the block records, and the
+  decision record's mean, offset and over-budget flag. It computes these from the
+  levels in the frame's own block records and the frame's context, with the
+  formulas of the interface note (section Frame decision).
+* Eight frames have R bit 31 set (0x80000000, 0xC0000000, 0xFFFFFFFF and random
+  words), and they carry both record parities. The bench fails if its stimulus
+  would give the same mean with bit 31 cleared.
+
+With the frame copies of R cut to 31 bits in the context unit (a scratch copy of
+the sources), the coverage and mutant checks both stopped on this bench: "BENCH FAIL
+frame 1 mean 0, expected min(511, (583 * 80000000) >> 32) = 291". On the unchanged
+RTL, ``make ci-bench`` passes with it, at 99.8% of lines, 99.7% of branches and
+30/30 and 19/20 mutants, the same as without it.
+
+The bench takes L from the block records rather than from the samples, uses one
+frame size, makes every context write before the first frame, and does not run on
+the netlists.
+
 Coverage and mutants
 --------------------
 

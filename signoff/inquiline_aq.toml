@@ -60,6 +60,14 @@ model = ["tb/sram/fakeram7_128x64.sv"]
 name = "fakeram7_256x32"
 model = ["tb/sram/fakeram7_256x32.sv"]
 
+# RECIPROCAL BENCH
+# The released bench and its cases stay as they are. This bench of the same top
+# programs reciprocals with bit 31 set below the mean's saturation.
+[[extra_bench]]
+top = "aq_reciprocal_tb"
+files = ["tests/reciprocal/aq_reciprocal_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 # RESETS
 [[crossing]]
 scheme = "reset"

@@ -182,7 +182,7 @@ KLayout, and the ASAP7 platform of OpenROAD-flow-scripts at
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: `make ci` |
-| `make ci` | bench with coverage and mutants, revision 2's patched bench, four-state reset check, flow through global placement, early sign-off, floorplan and slice checks with their bad inputs, scan shift |
+| `make ci` | bench and the reciprocal bench with coverage and mutants, revision 2's patched bench, four-state reset check, flow through global placement, early sign-off, floorplan and slice checks with their bad inputs, scan shift |
 | `make bench` | `signoff run` of lock, design and bench |
 | `make place` | synthesis, floorplan, power grid, scan, slices, global placement |
 | `make groute` | clock tree, then global routing with repairs (5_1_groute.odb) |
@@ -279,4 +279,8 @@ remains open:
 - RTL comparison: 11 of 27,702 compare points rest on 20,000 random cycles
   rather than a proof (block-sum beat sums).
 - DRC ran on 48 of the die's 240 windows, as the command draws them.
+- The reciprocal bench (tests/reciprocal, doc/verification.rst) came after R34,
+  so its runs are in CI's coverage and mutant checks but in no make signoff yet.
+  The sign-off command does not count it at a release, and it does not run on
+  the netlists.
 - Mutant survivors and their reasons are listed in doc/verification.rst.
