@@ -98,7 +98,7 @@ mutant checks, and not in its bench check or at a release.
 With the frame copies of R cut to 31 bits in the context unit (a scratch copy of
 the sources), the coverage and mutant checks both stopped on this bench: "BENCH FAIL
 frame 1 mean 0, expected min(511, (583 * 80000000) >> 32) = 291". On the unchanged
-RTL, ``make ci-bench`` passes with it, at 99.8% of lines, 99.7% of branches and
+RTL, ``make ci-bench`` of commit 65eac6e passes with it, at 99.8% of lines, 99.7% of branches and
 30/30 and 19/20 mutants, the same as without it.
 
 The bench takes L from the block records rather than from the samples, uses one
